@@ -59,13 +59,18 @@ views: final
 
 # Whole sign-off
 .PHONY: signoff
-# The whole run and our own checks both run to the end, and the summary then
-# gives each verdict, so one failure does not hide the others.
-signoff: final views
+# The whole run, the views and our own checks each run to the end, and the
+# summary then gives each verdict, so one failure does not hide the others.
+# The whole run writes its figures to runs/signoff.csv (--record), which is
+# committed with the run record.
+signoff: final
 	mkdir -p build/signoff
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/puw_engine > build/signoff/puw_engine.log 2>&1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/puw_engine > build/signoff/puw_engine.log 2>&1; \
 	  echo $$? > build/signoff/puw_engine.status
+	$(MAKE) --no-print-directory views > build/views.log 2>&1; echo $$? > build/views.status
 	$(MAKE) --no-print-directory -k checks > build/checks.log 2>&1; echo $$? > build/checks.status
 	@echo "== sign-off"; tail -n 1 build/signoff/puw_engine.log
+	@echo "== views: exit status $$(cat build/views.status)"; ls build/views 2>/dev/null || true
 	@echo "== own checks"; grep -E '^(FIGURE|FAIL|PASS|SCAN|FOUR_STATE)' build/checks.log || true
-	@test "$$(cat build/signoff/puw_engine.status)" = 0 && test "$$(cat build/checks.status)" = 0
+	@test "$$(cat build/signoff/puw_engine.status)" = 0 && test "$$(cat build/views.status)" = 0 && \
+	  test "$$(cat build/checks.status)" = 0

@@ -5,7 +5,8 @@
 #
 # Each stage keeps a stamp holding the hash of its inputs' contents, chained to
 # the stage before it. A stage whose stamp matches is skipped, so a fresh
-# checkout with new file dates rebuilds nothing that has not changed.
+# checkout with new file dates, or in another folder, rebuilds nothing that
+# has not changed.
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
@@ -53,7 +54,7 @@ define stage
 $(1): $(2)
 	@mkdir -p $(STAMPS)
 	@hash=$$$$( { cat $(if $(2),$(STAMPS)/$(2).sha,/dev/null); \
-		echo "$(RTL_FILES) $(DONT_USE)"; yosys -V; openroad -version; \
+		echo "$(RTL_FILES:$(ROOT)/%=%) $(DONT_USE)"; yosys -V; openroad -version; \
 		$(ROOT)/flow/settings.sh $(SETTINGS) $(1); \
 		cat $(3) /dev/null; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(STAMPS)/$(1).sha ] && [ "$$$$(cat $(STAMPS)/$(1).sha)" = "$$$$hash" ] && [ -e $(RESULTS)/$(5) ]; then \
