@@ -34,6 +34,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(PUW_FLOW)/synth_canonicalize.tcl
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 998
 

@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
 # Stage inputs besides the stage before
 SETTINGS = $(ROOT)/flow/config.mk
 SDC = $(addprefix $(CONSTRAINTS)/,flow.sdc common.sdc scan_ports.sdc)
-SYNTH_INPUTS = $(RTL_FILES)
+SYNTH_INPUTS = $(RTL_FILES) $(ROOT)/flow/synth_canonicalize.tcl
 FLOORPLAN_INPUTS = $(SDC) $(addprefix $(ROOT)/flow/,floorplan.tcl scan_swap.tcl macros.tcl keepout.tcl pdn.tcl parasitics.tcl)
 PLACE_INPUTS = $(addprefix $(ROOT)/flow/,pins.tcl scan_stitch.tcl)
 CTS_INPUTS = $(addprefix $(ROOT)/flow/,cts_pre.tcl cts_post.tcl) $(SDC)
