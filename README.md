@@ -57,7 +57,7 @@ The tools come from the machine: OpenROAD-flow-scripts with OpenROAD, Yosys (wit
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `sim/` | behavioural models of the three SRAM macros and the clock-gate cell |
-| `tb/` | the top-level testbench and its pending list |
+| `tb/` | the top-level testbench |
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC per mode (`func`, `scan_shift`, `mbist`) and the flow's SDC |
 | `flow/` | ORFS configuration and our hook scripts, stage by stage |
