@@ -11,3 +11,5 @@ cts-3,2026-12-20,2b05c9d,28,clock tree,0.1,,10.0,,,,cts-1.rst
 release-cts,2026-12-20,903b7a8,28,clock tree,4.06,,10.0,,,,release-cts.rst
 release-grt,2026-12-20,903b7a8,28,global route,0.47,0.0,9.51,0,,,release-cts.rst
 rtl-check-1,2026-12-20,903b7a8,28,synthesis,,,,,,13689,rtl-check-1.rst
+arrays-1,2026-12-21,903b7a8,28,clock tree,10.18,,10.01,,,,arrays-1.rst
+arrays-1,2026-12-21,903b7a8,28,global route,0.67,0.0,,0,,,arrays-1.rst
