@@ -54,6 +54,11 @@ proc slvt_share {block} {
 extract_and_annotate $spef
 report_corners "before"
 
+# A cell swap marks its nets dirty for the global router, which crashes
+# (signal 11 in addDirtyNet) unless incremental routing is open. No pin
+# moves, so closing it changes no wire.
+global_route -start_incremental
+
 # Threshold voltage recovery
 # SLVT cells with setup slack to spare go back to the LVT cell of the same
 # size, whose layout and pins are the same, so no wire changes. Cells are
@@ -159,6 +164,7 @@ for {set round 0} {$round < 3 && [sta::worst_slack_cmd min] < 0} {incr round} {
   if {$swapped == 0} break
 }
 report_corners "after"
+global_route -end_incremental
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
