@@ -13,3 +13,6 @@ release-grt,2026-12-20,903b7a8,28,global route,0.47,0.0,9.51,0,,,release-cts.rst
 rtl-check-1,2026-12-20,903b7a8,28,synthesis,,,,,,13689,rtl-check-1.rst
 arrays-1,2026-12-21,903b7a8,28,clock tree,10.18,,10.01,,,,arrays-1.rst
 arrays-1,2026-12-21,903b7a8,28,global route,0.67,0.0,,0,,,arrays-1.rst
+release-1,2026-12-21,903b7a8,28,detailed route,,,,0,0,,release-1.rst
+release-1,2026-12-21,903b7a8,28,finished without ECO,-39.0,-172.6,-1.4,,,10329,release-1.rst
+release-1,2026-12-21,903b7a8,28,finished after ECO,13.2,0.0,-0.0,,,,release-1.rst

@@ -2,11 +2,11 @@
 
 Bhiwandi-PUW is a neural pileup-weighting engine for a Level-1 trigger correlator. For every neutral particle candidate it gathers the charged candidates in a cone around it, keeps the eight leading ones by pT, runs an INT8 dense network (40 inputs, 16 and 8 hidden units, one output) on their features and returns an 8-bit weight. One engine serves one detector region and keeps up with an event every 150 cycles of its 1.002 GHz clock. This repository takes the block `puw_engine` from SystemVerilog RTL to a routed layout in ASAP7 with OpenROAD-flow-scripts, with ten SRAM macros, and signs it off.
 
-![puw_engine after the clock tree: M1 rails, the macros' M4, M7 and M9 straps; eight banks in two rows in the west half, the queue at the west edge, the weight memory in the east, the keep-out north of the middle](runs/release-cts-floorplan.png)
+![puw_engine routed, M2 to M7 only (M2 blue, M3 green, M4 yellow, M5 orange, M6 red, M7 violet): eight banks in two rows in the west half, the queue at the west edge, the weight memory in the east, the keep-out north of the middle](runs/release-1-layout.png)
 
-*The frozen RTL after the clock tree (run release-cts). Detailed routing is not finished, so no routed picture exists yet.*
+*The frozen RTL routed, from the release run's GDS (run release-1).*
 
-**Status: not signed off.** The RTL is frozen at commit 903b7a8 with `LANES` = 28. The bench, coverage and mutant checks of the sign-off tool pass on it, and its placement meets the core clock at the slow corner. The routed database, the whole sign-off run and the final IR figure are still open (see below and `signoff/pending`).
+**Status: not signed off.** The RTL is frozen at commit 903b7a8 with `LANES` = 28, and the bench, coverage and mutant checks of the sign-off tool pass on it. The release run (`make signoff` on a clean checkout of commit 408f997) routed the design with no violation but stopped in its ECO stage. With that stage fixed (commit 05ca806), the routed database and GDS passed sign-off's placement, macro, grid, routing, antenna, corner, parasitics, slack and LVS checks, and missed slew limits and port buffers (run release-1). Since commit 379fb36 synthesis maps register arrays to flip-flops before the memory passes, so that the `rtl` check can pair the netlist's registers with the RTL's (run rtl-check-1). That netlist has reached global route (run arrays-1) but has not been routed. No whole sign-off run has been made yet (see below and `signoff/pending`).
 
 ## Targets and results
 
@@ -15,27 +15,32 @@ Figures name the run that made them. Runs are recorded in `runs/` (table `runs/r
 | target | limit | result | run |
 |---|---|---|---|
 | core clock at SS with OCV, placed | 0.998 ns, WNS >= 0 | +13.0 ps, TNS 0, at global placement | place-2 |
-| core clock after the tree, setup and hold | >= 0 | +4.06 ps setup, +10.0 ps hold (flow constraints, estimate) | release-cts |
-| core clock at global route, setup and hold | >= 0, no overflow | +0.47 ps setup, +9.51 ps hold, 0 overflow (estimate) | release-cts |
-| routed timing, every mode and corner | >= 0 | open: detailed routing not finished | |
+| core clock after the tree, setup and hold | >= 0 | +10.18 ps setup, +10.01 ps hold (flow constraints, estimate) | arrays-1 |
+| core clock at global route, setup | >= 0, no overflow | +0.67 ps setup, 0 overflow (estimate) | arrays-1 |
+| detailed routing, antennas | no violation | 0 violations after eight passes in 3 h 8 min, 0 antenna violations | release-1 |
+| routed timing, every mode and corner | >= 0 | sign-off `slack` passes after the ECO's five Vt swaps; -39.0 ps at SS without them | release-1 |
+| slew and port buffers | Liberty and SDC limits | open: 67 pins over 0.32 ns at SS (worst 0.350 ns), 3 clock pins over 60 ps at TT, 7 scan ports unbuffered | release-1 |
+| LVS | pass | pass (metal and vias traced to cell pins; the kit has no device deck) | release-1 |
 | latency, neutral to weight | <= 68 cycles | 54 cycles | sign-off `bench` |
 | mean cycles per event | <= 150 | 145 | sign-off `bench` |
 | bench, coverage, mutants | pass | pass: lines 100%, branches 99.4%, mutants 27 of 30 and 19 of 20 | sign-off `--only lock,design,bench,coverage,mutants` |
-| outline | 3:2, 52% starting utilization | 205.362 x 136.890 um, 52.07% | place-2 |
-| keep-out, pin sides, macro orientation, layers, scan chains | as the plan | 19 of 19 passed | floorplan check, place-2 and release build |
-| constraints by mode | no unconstrained endpoint, no unmatched name | pass | `signoff --early`, place-2 |
-| core-domain clock skew, macro pins included | <= 80 ps (plan 50 ps) | 68.5 ps | release-cts |
-| SLVT share of cells | <= 35% | 27.05% after the tree | release-cts |
-| cells | ceiling 100,000 | 79,577 after the tree | release-cts |
+| outline | 3:2, 52% starting utilization | 205.362 x 136.890 um (die 28,112 um2), 52.26% | arrays-1 |
+| keep-out, pin sides, macro orientation, layers, scan chains | as the plan | 19 of 19 passed | floorplan check, arrays-1 |
+| constraints by mode | no unconstrained endpoint, no unmatched name | pass | `signoff --early`, arrays-1 |
+| netlist against the RTL | `rtl` passes | 8,449 of 8,459 registers proved and the rest equal in 64 random runs, all 1,577 macro inputs, on the synthesized netlist | rtl-check-1 |
+| netlist after layout against synthesis, gate-level bench, structure, crossings | pass | pass on the release netlist after global routing, before the array fix | rtl-check-1 |
+| core-domain clock skew, macro pins included | <= 80 ps (plan 50 ps) | 57.6 ps | arrays-1 |
+| SLVT share of cells | <= 35% | 27.16% at global route | arrays-1 |
+| cells | ceiling 100,000 | 80,418 at global route | arrays-1 |
 | static IR drop at virus power | <= 2.4% per rail | 1.75% (VDD) at the worst of four bump offsets, 1.97% over an x sweep, estimate | ir-study |
 | virus to workload cell power | >= 1.2 | 1.597, estimate on the first placement's netlist | ir-study |
 | scan shift through every chain | 16 chains, none changing clock | SCAN PASS: 16 chains, 7,998 flops, flush and random pattern intact, on the netlist after the tree | release-cts |
 | four-state reset check | no unknown control output | pass | `make check-four-state` |
-| DRC, LVS, antennas, whole sign-off | clean, SIGNOFF PASS | open | `signoff/pending` |
+| DRC, power, IR drop on the routed layout, whole sign-off | clean, SIGNOFF PASS | open | `signoff/pending` |
 
 ## What is open
 
-The design is larger than the statement of work's 50,000 cells: synthesis gives about 81,000 at 28 lanes, the smallest lane count, and the plan's size table compares every unit with its estimate. The routed database, the GDS, the ECO stage on it, the hand-off views and the whole sign-off run are not done yet. A first run of the pre-freeze RTL reached global routing without overflow but was still in its second detailed-routing pass, with 13,935 violations at 60%, when it was stopped (run full-1). `signoff/pending` lists each open check with the figures known so far. Three mutants of the last draw survive and one more is equivalent from an all-ones start; the verification plan names them.
+The design is larger than the statement of work's 50,000 cells: synthesis gives about 81,000 at 28 lanes, the smallest lane count, and the plan's size table compares every unit with its estimate. The release run took 75 minutes to global route and 3 hours 8 minutes in the detailed router (29.5 GB at its peak), and its ECO stage then crashed, so `make signoff` ended with exit status 2 after 4 hours 45 minutes. The finishing stage and sign-off check groups were run by hand on its database after the ECO fix. A whole sign-off run, DRC, power and IR drop on a routed layout, the hand-off views and our own checks on the final netlist are still to do, on a layout of the current synthesis. Slew needs a repair after routing, and the scan stitch must buffer the scan ports (run release-1). `signoff/pending` lists each open check with the figures known so far. Three mutants of the last draw survive and one more is equivalent from an all-ones start; the verification plan names them.
 
 ## Building and testing
 
