@@ -42,10 +42,11 @@ SLVT share              35%              27.05% (CTS)      27.16% (grt)
 ======================  ===============  ================  ================
 
 Slack after the tree is the clock-tree hook's own report, after the SDC is
-read again with the tree built. Skew comes from ``make check-clock-skew`` on the database after the tree,
-and the SLVT share from ``make check-slvt`` on the database after global
-routing. Setup and overflow are from the stage's own report, on the flow's
-constraints with global-route parasitics.
+read again with the tree built. Skew comes from ``make check-clock-skew``
+on the database after the tree, and the SLVT share from ``make
+check-slvt`` on the database after global routing. Setup and overflow are
+from the stage's own report, on the flow's constraints with global-route
+parasitics.
 
 Not done
 --------
