@@ -55,8 +55,8 @@ extract_and_annotate $spef
 report_corners "before"
 
 # A cell swap marks its nets dirty for the global router, which crashes
-# (signal 11 in addDirtyNet) unless incremental routing is open. No pin
-# moves, so closing it changes no wire.
+# (signal 11 in addDirtyNet) unless incremental routing is open. Closing it
+# takes the wires off those nets, and nothing here routes them again yet.
 global_route -start_incremental
 
 # Threshold voltage recovery

@@ -132,7 +132,8 @@ routing      pass (1,227 s)            not run
 antenna      pass                      not run
 corners      pass                      not run
 parasitics   pass                      not run
-slack        setup -39.0 ps at SS in   pass in every mode and corner
+slack        setup -39.0 ps at SS in   pass in every mode and corner, with
+                                       16 nets unrouted (see below)
              func and mbist, 15 of
              16,981 endpoints
 clocks       3 of 8,010 pins over the  not finished when this was written
@@ -142,8 +143,7 @@ electrical   67 pins over 0.32 ns at   the same: 67 pins at SS, worst 0.350 ns,
              SS (worst 0.350 ns), 7    and the same 7 ports
              scan ports with no buffer
 lvs          pass (282 s)              not run
-drc          not finished when this    not run
-             was written
+drc          pass, 59 of 294 windows   not run
 ===========  ========================  ===========================================
 
 The figures of the run without the ECO::
@@ -155,12 +155,34 @@ flavours only and repairs no slew, and the causes were not traced.
 The seven scan ports reach scan flip-flops directly, because the stitch
 connects them without a buffer.
 
+Whole run after the ECO
+-----------------------
+
+A whole run (``signoff run`` with ``-j 8``) was started on the database and
+GDS after the fixed ECO and had not ended when this was written. Its first
+results show that the ECO damaged the routing: the incremental global route
+that now brackets the swaps took the wires off the swapped cells' nets, and
+nothing routed them again::
+
+    fail opens: 16 of 80813 nets open: u_network/mac_array/net7777 (u_network/mac_array/_24038_/A2 on M1 at 92.961 57.123 um does not reach u_network/mac_array/_23764_/A2), ...
+    fail gds/wires: 13 wires, vias or pins of the database are missing from the GDS
+    fail SS: 16 of 80755 loaded nets have no or partial parasitics (unrouted or open?): net7090, clknet_leaf_4_u_network/mac_array/lane_clk\[0\], ...
+
+So the slack pass after the ECO does not stand, and the stage needs a
+detailed route of the nets it touches. In the same run gatesim, equiv,
+structure, crossings, size, bench, coverage and power passed apart from
+their pending rows. The separate DRC run on the GDS without the ECO passed::
+
+    FAIL  drc          3 of 4 items passed, 1704 s
+            fail pending/*: nothing fails under the pending row puw_engine:drc: remove the row
+            note: the deck ran on 59 of the die's 294 windows; --seed draws others
+            note: 116089 markers lie in 16 rules that stock blocks break too, and are not judged
+
 Not reached
 -----------
 
-No whole ``signoff run`` was made on this layout, so power, IR drop, the
-function and logic checks on the final netlist, the goals with the bench
-figures, and the record are open, and DRC had not finished. The hand-off
+No whole ``signoff run`` had ended on this layout, so IR drop, the goals
+with the bench figures and the record are open. The hand-off
 views and our own checks on the final netlist (scan shift, power ratio, IR
 maps) were not run. The layout carries the netlist from before the array
 fix of run rtl-check-1, so its rtl check would fail as that run shows.

@@ -6,7 +6,7 @@ Bhiwandi-PUW is a neural pileup-weighting engine for a Level-1 trigger correlato
 
 *The frozen RTL routed, from the release run's GDS (run release-1).*
 
-**Status: not signed off.** The RTL is frozen at commit 903b7a8 with `LANES` = 28, and the bench, coverage and mutant checks of the sign-off tool pass on it. The release run (`make signoff` on a clean checkout of commit 408f997) routed the design with no violation but stopped in its ECO stage. With that stage fixed (commit 05ca806), the routed database and GDS passed sign-off's placement, macro, grid, routing, antenna, corner, parasitics, slack and LVS checks, and missed slew limits and port buffers (run release-1). Since commit 379fb36 synthesis maps register arrays to flip-flops before the memory passes, so that the `rtl` check can pair the netlist's registers with the RTL's (run rtl-check-1). That netlist has reached global route (run arrays-1) but has not been routed. No whole sign-off run has been made yet (see below and `signoff/pending`).
+**Status: not signed off.** The RTL is frozen at commit 903b7a8 with `LANES` = 28, and the bench, coverage and mutant checks of the sign-off tool pass on it. The release run (`make signoff` on a clean checkout of commit 408f997) routed the design with no violation but stopped in its ECO stage. Its routed database and GDS pass sign-off's placement, macro, grid, routing, antenna, corner, parasitics, LVS and sampled DRC checks, miss setup by 39.0 ps at SS, and miss slew limits and port buffers. The ECO stage no longer crashes (commit 05ca806), and its five Vt swaps meet setup, but it leaves 16 nets open, so it needs a detailed route of its own (run release-1). Since commit 379fb36 synthesis maps register arrays to flip-flops before the memory passes, so that the `rtl` check can pair the netlist's registers with the RTL's (run rtl-check-1). That netlist has reached global route (run arrays-1) but has not been routed. No whole sign-off run has been made yet (see below and `signoff/pending`).
 
 ## Targets and results
 
@@ -18,9 +18,10 @@ Figures name the run that made them. Runs are recorded in `runs/` (table `runs/r
 | core clock after the tree, setup and hold | >= 0 | +10.18 ps setup, +10.01 ps hold (flow constraints, estimate) | arrays-1 |
 | core clock at global route, setup | >= 0, no overflow | +0.67 ps setup, 0 overflow (estimate) | arrays-1 |
 | detailed routing, antennas | no violation | 0 violations after eight passes in 3 h 8 min, 0 antenna violations | release-1 |
-| routed timing, every mode and corner | >= 0 | sign-off `slack` passes after the ECO's five Vt swaps; -39.0 ps at SS without them | release-1 |
+| routed timing, every mode and corner | >= 0 | -39.0 ps at SS in func and mbist (15 endpoints), hold met; the ECO's Vt swaps pass `slack` but leave 16 nets open | release-1 |
 | slew and port buffers | Liberty and SDC limits | open: 67 pins over 0.32 ns at SS (worst 0.350 ns), 3 clock pins over 60 ps at TT, 7 scan ports unbuffered | release-1 |
-| LVS | pass | pass (metal and vias traced to cell pins; the kit has no device deck) | release-1 |
+| LVS, DRC | pass | pass without the ECO (LVS traces metal and vias to cell pins, since the kit has no device deck; DRC ran on 59 of 294 windows); 16 open nets after the ECO | release-1 |
+| power, gate-level bench, netlist against synthesis | pass | pass on the routed netlist after the ECO (power an estimate) | release-1 |
 | latency, neutral to weight | <= 68 cycles | 54 cycles | sign-off `bench` |
 | mean cycles per event | <= 150 | 145 | sign-off `bench` |
 | bench, coverage, mutants | pass | pass: lines 100%, branches 99.4%, mutants 27 of 30 and 19 of 20 | sign-off `--only lock,design,bench,coverage,mutants` |
@@ -36,7 +37,7 @@ Figures name the run that made them. Runs are recorded in `runs/` (table `runs/r
 | virus to workload cell power | >= 1.2 | 1.597, estimate on the first placement's netlist | ir-study |
 | scan shift through every chain | 16 chains, none changing clock | SCAN PASS: 16 chains, 7,998 flops, flush and random pattern intact, on the netlist after the tree | release-cts |
 | four-state reset check | no unknown control output | pass | `make check-four-state` |
-| DRC, power, IR drop on the routed layout, whole sign-off | clean, SIGNOFF PASS | open | `signoff/pending` |
+| IR drop on the routed layout, whole sign-off | SIGNOFF PASS | open | `signoff/pending` |
 
 ## What is open
 
