@@ -1,7 +1,7 @@
 Bhiwandi-PUW design review
 ==========================
 
-The plan was reviewed before design work by readers who had only the requirements and the plan, and who worked concrete cases through it. A second round of cases came later from a reading of the plan against the requirements. Each fault below was shown by a failing case. The fix is now in the plan (Bhiwandi-PUW plan) or the interface (Bhiwandi-PUW interface), and the last column names the run or check that covers it. Bench runs are named as in the Bhiwandi-PUW verification document.
+Before design work, concrete cases were worked through the plan with only the requirements and the plan at hand. A second round of cases came later from a reading of the plan against the requirements. Each fault below was shown by a failing case. The fix is now in the plan (Bhiwandi-PUW plan) or the interface (Bhiwandi-PUW interface), and the last column names the run or check that covers it. Bench runs are named as in the Bhiwandi-PUW verification document.
 
 .. list-table::
    :header-rows: 1

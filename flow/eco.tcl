@@ -1,5 +1,7 @@
-# ECO on the routed database. Reads the router's 5_3_fillcell.odb and writes
-# 5_4_eco.odb, which is also copied to 5_route.odb for the finishing steps.
+# ECO on the routed database. Reads the router's 5_3_fillcell.odb and the
+# extraction that flow/eco_extract.tcl made of it in a session of its own, and
+# writes 5_4_eco.odb, which is also copied to 5_route.odb for the finishing
+# steps.
 # Every change here swaps a cell for another flavour of the same size, so the
 # routing stays as it is.
 
@@ -12,11 +14,8 @@ source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
 
-# Extraction, annotated at each corner on its own
-proc extract_and_annotate {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+# The extraction of flow/eco_extract.tcl, annotated at each corner on its own
+proc annotate {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -51,13 +50,39 @@ proc slvt_share {block} {
   return [list $slvt [llength $cells]]
 }
 
-extract_and_annotate $spef
+annotate $spef
 report_corners "before"
 
-# A cell swap marks its nets dirty for the global router, which crashes
-# (signal 11 in addDirtyNet) unless incremental routing is open. Closing it
-# takes the wires off those nets, and nothing here routes them again yet.
-global_route -start_incremental
+# Every change below swaps a cell for another threshold-voltage flavour of
+# the same size, whose layout and pins are the same, so no wire changes and
+# nothing is routed again. The global router is never opened here: its
+# incremental mode takes the wires off every net it marks dirty, and
+# repair_timing registers it, so this stage makes its own swaps by odb.
+
+# Faster and slower flavour of a cell, or NULL
+proc flavour_master {inst direction} {
+  set name [[$inst getMaster] getName]
+  if {$direction eq "faster"} {
+    set map {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+  } else {
+    set map {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+  }
+  set other [string map $map $name]
+  if {$other eq $name} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $other]
+}
+
+# True for a standard cell that drives a clock net
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
 
 # Threshold voltage recovery
 # SLVT cells with setup slack to spare go back to the LVT cell of the same
@@ -125,26 +150,101 @@ puts [format "ECO Vt: %d swapped to LVT, %d of them back to SLVT, now %d SLVT of
 report_corners "after Vt recovery"
 
 # Setup by threshold voltage
-# Cells on failing paths move to a faster flavour of the same size. Only
-# the flavour changes, so no wire does.
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -sequence vt_swap -setup_margin 0 -repair_tns 100 \
-    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -verbose
-  report_corners "after setup swaps"
+# The worst path at the slow corner is taken one stage at a time: the cell
+# with the largest delay on it that has a faster flavour, and drives no clock,
+# moves to that flavour, and timing is updated. An endpoint whose path has no
+# such cell left is reported and left. The margin covers the small
+# differences between this session's timing and sign-off's.
+set setup_margin_ps 3.0
+set setup_swaps 0
+set setup_stuck {}
+for {set round 0} {$round < 400} {incr round} {
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin_ps -group_path_count 50 -sort_by_slack] {
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    if {$endpoint ni $setup_stuck} {
+      set worst $path_end
+      break
+    }
+  }
+  if {$worst eq ""} break
+  set best ""
+  set best_delay -1.0
+  set previous ""
+  foreach point [get_property $worst points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output"} {
+      set cells [get_cells -quiet -of_objects $pin]
+      set inst [expr {[llength $cells] == 1 ? [sta::sta_to_db_inst $cells] : "NULL"}]
+      set delay [expr {$arrival - $previous}]
+      if {$inst ne "NULL" && $delay > $best_delay && [flavour_master $inst faster] ne "NULL" && ![drives_clock $inst]} {
+        set best $inst
+        set best_delay $delay
+      }
+    }
+    set previous $arrival
+  }
+  if {$best eq ""} {
+    set endpoint [get_full_name [get_property $worst endpoint]]
+    puts [format "ECO setup: no faster flavour left on the path to %s (%.1f ps)" $endpoint [get_property $worst slack]]
+    lappend setup_stuck $endpoint
+    continue
+  }
+  $best swapMaster [flavour_master $best faster]
+  incr setup_swaps
 }
+puts "ECO setup: $setup_swaps cells moved to a faster flavour"
+report_corners "after setup swaps"
+
+# Input pins over a slew at any corner
+proc slew_over {limit_ps} {
+  set over 0
+  foreach pin [get_pins -hierarchical -filter "direction==input" *] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $limit_ps} {
+      incr over
+    }
+  }
+  return $over
+}
+
+# Slew by threshold voltage
+# A net with a load pin over the slew margin at the slow corner gets the next
+# faster flavour of its driver, up to three rounds. Liberty's limit is 320 ps.
+set slew_margin_ps 300.0
+for {set round 0} {$round < 3} {incr round} {
+  set drivers {}
+  foreach pin [get_pins -hierarchical -filter "direction==input" *] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $slew_margin_ps} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[flavour_master $inst faster] ne "NULL"} {
+      lappend drivers $inst
+    }
+  }
+  foreach inst [lsort -unique $drivers] {
+    $inst swapMaster [flavour_master $inst faster]
+  }
+  set drivers [lsort -unique $drivers]
+  puts "ECO slew: [llength $drivers] drivers moved to a faster flavour"
+  if {[llength $drivers] == 0} break
+}
+puts "ECO slew: [slew_over $slew_margin_ps] pins over $slew_margin_ps ps, [slew_over 320.0] over Liberty's 320 ps"
+report_corners "after slew swaps"
 
 # Hold by threshold voltage
 # A cell whose output misses hold and has setup slack to spare moves to the
 # next slower flavour (SLVT to LVT, LVT to RVT).
-set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
 for {set round 0} {$round < 3 && [sta::worst_slack_cmd min] < 0} {incr round} {
   set swapped 0
   foreach inst [standard_cells $block] {
-    set name [[$inst getMaster] getName]
-    set slower_name [string map $slower $name]
-    if {$slower_name eq $name} continue
-    set master [[ord::get_db] findMaster $slower_name]
-    if {$master eq "NULL"} continue
+    set master [flavour_master $inst slower]
+    if {$master eq "NULL" || [drives_clock $inst]} continue
     set miss 0
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
@@ -163,8 +263,13 @@ for {set round 0} {$round < 3 && [sta::worst_slack_cmd min] < 0} {incr round} {
   puts "ECO hold: $swapped cells moved to a slower flavour"
   if {$swapped == 0} break
 }
+
+# The wires are unchanged, so the extraction still holds: annotate it again
+# and report the result.
+annotate $spef
 report_corners "after"
-global_route -end_incremental
+lassign [slvt_share $block] slvt cells
+puts [format "ECO Vt: %d SLVT of %d cells (%.2f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

@@ -35,7 +35,7 @@ PLACE_INPUTS = $(addprefix $(ROOT)/flow/,pins.tcl scan_stitch.tcl)
 CTS_INPUTS = $(addprefix $(ROOT)/flow/,cts_pre.tcl cts_post.tcl) $(SDC)
 GRT_INPUTS = $(ROOT)/flow/route_pre.tcl
 ROUTE_INPUTS =
-ECO_INPUTS = $(ROOT)/flow/eco.tcl
+ECO_INPUTS = $(ROOT)/flow/eco_extract.tcl $(ROOT)/flow/eco.tcl
 FINAL_INPUTS = $(ROOT)/flow/final_post.tcl
 
 # Synthesis reads only the clock period from the SDC, and that is set in
@@ -44,7 +44,9 @@ FINAL_INPUTS = $(ROOT)/flow/final_post.tcl
 COPY_SDC = cp $(CONSTRAINTS)/flow.sdc $(RESULTS)/1_synth.sdc
 
 # The ECO runs on the router's database and writes 5_route.odb again, which
-# the finishing steps read.
+# the finishing steps read. Extraction comes first, in a session that writes
+# only the SPEF (see flow/eco_extract.tcl).
+ECO_EXTRACT = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 ECO_RUN = run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # stage name, stage before, inputs, ORFS targets, result to publish, published
@@ -76,7 +78,7 @@ $(eval $(call stage,legalize,place,,do-3_4_place_resized do-3_5_place_dp do-3_pl
 $(eval $(call stage,cts,legalize,$(CTS_INPUTS),do-cts,4_cts.odb,cts.odb))
 $(eval $(call stage,grt,cts,$(GRT_INPUTS),do-5_1_grt,5_1_grt.odb,grt.odb))
 $(eval $(call stage,route,grt,$(ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,route.odb))
-$(eval $(call stage,eco,route,$(ECO_INPUTS),$(ECO_RUN),5_4_eco.odb,eco.odb))
+$(eval $(call stage,eco,route,$(ECO_INPUTS),$(ECO_RUN),5_4_eco.odb,eco.odb,$(ECO_EXTRACT)))
 $(eval $(call stage,final,eco,$(FINAL_INPUTS),do-finish do-gds,6_final.odb,final.odb))
 
 .PHONY: clean-stamps
