@@ -16,3 +16,4 @@ arrays-1,2026-12-21,903b7a8,28,global route,0.67,0.0,,0,,,arrays-1.rst
 release-1,2026-12-21,903b7a8,28,detailed route,,,,0,0,,release-1.rst
 release-1,2026-12-21,903b7a8,28,finished without ECO,-39.0,-172.6,-1.4,,,10329,release-1.rst
 release-1,2026-12-21,903b7a8,28,finished after ECO,13.2,0.0,-0.0,,,,release-1.rst
+eco-2,2026-12-21,903b7a8,28,ECO on the release layout,3.9,0.0,-0.0,,0,,eco-2.rst
