@@ -1,9 +1,4 @@
-# ECO on the routed database. Reads the router's 5_3_fillcell.odb and the
-# extraction that flow/eco_extract.tcl made of it in a session of its own, and
-# writes 5_4_eco.odb, which is also copied to 5_route.odb for the finishing
-# steps.
-# Every change here swaps a cell for another flavour of the same size, so the
-# routing stays as it is.
+# ECO on the routed database, by Vt swaps only
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -14,7 +9,7 @@ source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
 
-# The extraction of flow/eco_extract.tcl, annotated at each corner on its own
+# Extraction from flow/eco_extract.tcl, one corner at a time
 proc annotate {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
@@ -53,11 +48,10 @@ proc slvt_share {block} {
 annotate $spef
 report_corners "before"
 
-# Every change below swaps a cell for another threshold-voltage flavour of
-# the same size, whose layout and pins are the same, so no wire changes and
-# nothing is routed again. The global router is never opened here: its
-# incremental mode takes the wires off every net it marks dirty, and
-# repair_timing registers it, so this stage makes its own swaps by odb.
+# Swaps go through odb, never repair_timing or the global router. Both
+# register the router's callbacks, whose incremental mode takes the wires
+# off every net that a swap marks dirty. A swap between flavours of one cell
+# keeps its layout and pins, so no wire changes.
 
 # Faster and slower flavour of a cell, or NULL
 proc flavour_master {inst direction} {
@@ -210,8 +204,8 @@ proc slew_over {limit_ps} {
 }
 
 # Slew by threshold voltage
-# A net with a load pin over the slew margin at the slow corner gets the next
-# faster flavour of its driver, up to three rounds. Liberty's limit is 320 ps.
+# A net with a load pin over the margin at either corner gets the next faster
+# flavour of its driver, up to three rounds. Liberty's limit is 320 ps.
 set slew_margin_ps 300.0
 for {set round 0} {$round < 3} {incr round} {
   set drivers {}
@@ -227,10 +221,10 @@ for {set round 0} {$round < 3} {incr round} {
       lappend drivers $inst
     }
   }
-  foreach inst [lsort -unique $drivers] {
+  set drivers [lsort -unique $drivers]
+  foreach inst $drivers {
     $inst swapMaster [flavour_master $inst faster]
   }
-  set drivers [lsort -unique $drivers]
   puts "ECO slew: [llength $drivers] drivers moved to a faster flavour"
   if {[llength $drivers] == 0} break
 }
