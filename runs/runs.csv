@@ -17,3 +17,6 @@ release-1,2026-12-21,903b7a8,28,detailed route,,,,0,0,,release-1.rst
 release-1,2026-12-21,903b7a8,28,finished without ECO,-39.0,-172.6,-1.4,,,10329,release-1.rst
 release-1,2026-12-21,903b7a8,28,finished after ECO,13.2,0.0,-0.0,,,,release-1.rst
 eco-2,2026-12-21,903b7a8,28,ECO on the release layout,3.9,0.0,-0.0,,0,,eco-2.rst
+whole-1,2026-12-21,903b7a8,28,detailed route,,,,0,0,,whole-1.rst
+whole-1,2026-12-21,903b7a8,28,after the ECO (flow constraints),10.3,0.0,5.4,,,,whole-1.rst
+whole-1,2026-12-21,903b7a8,28,whole sign-off (SIGNOFF OPEN),10.3,,5.4,,0,10418,whole-1.rst
