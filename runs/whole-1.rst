@@ -127,5 +127,24 @@ Hand-off views and our own checks
 
 The views (LEF, netlist, Liberty and SPEF at each corner in a session of
 its own, and an SDC for each mode) were all written (``make views``, exit
-status 0). Our own checks on the final database and netlist are listed
-below.
+status 0). Our own checks (``make -k checks``, exit status 0) ran on the
+final database and netlist, except the skew script, which reads the
+database after the tree:
+
+=======================  ==================================================
+check                    result
+=======================  ==================================================
+clock skew               57.6 ps with macro pins (limit 80, plan 50),
+                         insertion 378.8 ps, after the tree
+SLVT share               27.16% of 80,418 cells (at most 35%)
+virus to workload power  1.767 (28.5 mW against 16.2 mW of cell power, at
+                         least 1.2)
+scan shift               SCAN PASS: 16 chains, 7,994 flops, longest 528, the
+                         flush and 528 random bits intact
+four-state reset         FOUR_STATE PASS: ch_ready=1 nu_ready=1 wt_valid=0
+                         reg_ack=0 after reset and 200 idle cycles
+IR maps                  VDD 14.73 mV, VSS 10.88 mV, equal to sign-off's
+=======================  ==================================================
+
+Not run here: ``make signoff`` from a clean checkout. The layout came from
+a kept build whose stages through global routing were made by run arrays-1.

@@ -31,6 +31,9 @@ Figures name the run that made them. Runs are recorded in `runs/` (table `runs/r
 | keep-out, pin sides, macro orientation, layers, scan chains | as the plan | 19 of 19 passed | floorplan check, arrays-1 |
 | constraints by mode | no unconstrained endpoint, no unmatched name | pass | whole-1 |
 | SLVT share of cells | <= 35% | 27.16% | whole-1 |
+| virus to workload cell power | >= 1.2 | 1.767 (28.5 mW against 16.2 mW) on the final netlist | whole-1 |
+| scan shift through every chain | 16 chains, none changing clock | SCAN PASS: 16 chains, 7,994 flops, flush and random pattern intact, on the final netlist | whole-1 |
+| four-state reset check | no unknown control output | pass | whole-1 |
 | cells | ceiling 100,000 | 80,418 | whole-1 |
 
 ## What is open
@@ -54,7 +57,7 @@ The tools come from the machine: OpenROAD-flow-scripts with OpenROAD, Yosys (wit
 | `make signoff` | everything from a clean checkout, then the whole sign-off run and our own checks |
 | `make cases` | regenerates the bench's command files from the reference model |
 
-`build/` may be a link to a cache folder; every result is rebuilt from committed files. Each flow stage is redone only when the content of its inputs changes.
+`build/` may be a link to a cache folder; every result is rebuilt from committed files. Each flow stage is redone only when the content of its inputs changes. `runs/signoff.csv` is written by the whole run's `--record` and committed with the run record.
 
 ## Layout of the repository
 
