@@ -13,6 +13,8 @@ Clocks and resets
 
 ``clk`` enters at the middle of the west edge and must be driven at 0.998 ns with 30 ps of setup and 8 ps of hold uncertainty. ``reg_clk`` enters on the south edge at 10 ns and has no phase relation to ``clk``. Port budgets count from the mean clock arrival at the block's registers, so the die's tree should balance to that arrival and not to the pin.
 
+On the routed block (run whole-1) the mean arrival of ``clk`` at the registers is 320 ps at SS, 233 ps at TT and 184 ps at FF after the pin, and the registers on port paths lie within 26 ps of it. ``reg_clk`` arrives 76 ps after its pin at SS.
+
 Both resets are synchronized inside the block. A reset pulse must last at least three cycles of its own clock. ``rst_n`` and ``reg_rst_n`` may be applied in any order and alone, and the interface document gives the outcome of each.
 
 Ports
