@@ -12,16 +12,24 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.096 -pitch 2.7 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.0
+# M6 and M7 take the widest straps of the kit's width tables (0.544 um). At
+# the worst bump offset, M8 and M9 carry most of the drop (run ir-grid-1: a
+# tenth of their resistance takes 13 and 11 mV off 21.7 mV), and they are at
+# the widest and densest that the rules allow, so M7 runs parallel to M9 at
+# 80% cover and M6 parallel to M8. Global route filled M7 with signals to 2%
+# and M6 to 12% (run whole-1); M7 keeps its tracks over the macros.
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 1.35 -offset 1.0
 
 # Bump feed
-# M8 is at its widest (2 um), and straps that wide need 1 um of spacing. M9
-# keeps an 8 um pitch, so that every 16 um bump landing covers two straps of
-# each rail wherever the bump array falls. Its pattern starts at the die's
-# west edge, so a bump centred on that edge still lands on both rails.
+# M8 and M9 are at their widest (2 um: the technology LEF's maximum on M8 and
+# the design rules' M9.W.5 on M9), and straps with edges over 1 um long need
+# 1 um of spacing (M8.S.8, M9.S.8), so each rail covers a third of both
+# layers. Every 16 um bump landing then covers two or three M9 straps of its
+# rail wherever the bump array falls. The M9 pattern starts at the core's
+# west edge, so a bump centred on the die's edge still lands on both rails.
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 3.0 -spacing 1.0 -pitch 8.0 -offset 0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -35,8 +43,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macros
 # A macro draws far more current per area than the logic around it, so each
-# macro gets a grid of its own at twice the core's M5 to M7 density. Its M5
-# straps cross the macro's M4 supply stripes.
+# macro gets a grid of its own, four times as dense as the core's on M5 and
+# wider on M6. Its M5 straps cross the macro's M4 supply stripes. M7 keeps a
+# gap of 0.6 um between pairs for signals that cross the macros. The M6
+# straps start 0.6 um into the macro's halo: from 0.3 um, the top strap of the
+# upper bank row fell where pdngen had to drop 96 of its M5 to M6 vias
+# (PDN-0195, run grid-1).
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -45,9 +57,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells [lsort -unique $macro_masters] -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 1.35 -offset 0.3
-add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.544 -pitch 2.7 -offset 0.5
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 0.675 -offset 0.3
+add_pdn_stripe -grid macros -layer M6 -width 0.544 -spacing 0.096 -pitch 1.35 -offset 0.6
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.096 -pitch 1.8 -offset 0.5
 
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

@@ -171,6 +171,11 @@ IR_MAP_SCALE_MV ?= 16.8
 OPENROAD_IR = openroad -no_init -no_splash -threads 1
 
 IR_SWEEP_SESSIONS ?= 2
+# Sheet resistances of M8 and M9 as the kit gives them to sign-off's ir check
+# (listed in its script), in place of the flow's estimates from the extraction
+# rules (0.336 and 0.356 ohm per square), with which the study read the
+# worst drop 10% lower (19.6 against 21.7 mV, run ir-grid-1).
+IR_LAYER_OHMS ?= M8 0.401 M9 0.401
 
 # $(1) stage folder, $(2) bump_sources.py offsets
 # The cases of a stage are split between single-thread sessions.
@@ -182,6 +187,7 @@ define ir_sweep_stage
 	cases=$$(cd $(1) && ls -d *_V??); pids=; \
 	for part in $$(seq 0 $$(( $(IR_SWEEP_SESSIONS) - 1 ))); do \
 	  IR_DB=$(IR_SWEEP_DB) IR_POWER=$(IR_SWEEP_POWER) IR_SUPPLY=$(IR_SWEEP_SUPPLY) IR_OUT=$(1) \
+	    IR_LAYER_OHMS="$(IR_LAYER_OHMS)" \
 	    IR_SOURCES=$(1)/CASE/RAIL.vsrc IR_TABLE=$(1)/drops.$$part.tsv \
 	    IR_CASES="$$(echo $$cases | tr ' ' '\n' | awk -v part=$$part -v parts=$(IR_SWEEP_SESSIONS) 'NR % parts == part')" \
 	    $(OPENROAD_IR) -exit $(CHECKS_ROOT)/scripts/ir_study.tcl > $(1)/study.$$part.log 2>&1 & \

@@ -38,6 +38,28 @@ set block [ord::get_db_block]
 # Grid resistance
 set ::env(PLATFORM_DIR) $platform_dir
 source [file join $root flow parasitics.tcl]
+# IR_LAYER_OHMS="M8 0.401 M9 0.401 V8 6.3" replaces layers' resistances
+# (ohm per square of a metal, ohm per cut of a via) after that, for a study
+# in another set of resistances than the flow's, such as the kit values that
+# sign-off's ir check lists in its script. The solver reads the estimator's
+# layer values (set_layer_rc, in the command units of kohm per um of the
+# layer's least width, or kohm per cut), so both are set.
+if {[info exists ::env(IR_LAYER_OHMS)]} {
+  foreach {name ohms} $::env(IR_LAYER_OHMS) {
+    set layer [[ord::get_db_tech] findLayer $name]
+    if {$layer eq "NULL" || ![string is double -strict $ohms]} {
+      error "IR_LAYER_OHMS: cannot use $name $ohms"
+    }
+    $layer setResistance $ohms
+    if {[$layer getType] eq "CUT"} {
+      set_layer_rc -via $name -resistance [expr {1e-3 * $ohms}]
+    } else {
+      set width_um [expr {double([$layer getWidth]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+      set_layer_rc -layer $name -resistance [expr {1e-3 * $ohms / $width_um}]
+    }
+    puts "ir_study: $name at $ohms ohm per [expr {[$layer getType] eq {CUT} ? {cut} : {square}}]"
+  }
+}
 
 # Macro powers
 # The limits' macro powers come on top of each macro's Liberty power, as in
