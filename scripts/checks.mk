@@ -158,13 +158,20 @@ check-case-ir-map:
 # Bump offset sweep of our own IR study on a routed database, at the
 # per-instance power of a sign-off run: both rails at every offset of the
 # array over one period, VDD or VSS on the first bump, then in finer steps
-# around the worst. Point IR_SWEEP_DB and IR_SWEEP_POWER at a new database
+# around the worst few. Point IR_SWEEP_DB and IR_SWEEP_POWER at a new database
 # and its sign-off power to run it again.
 IR_SWEEP_DB ?= $(CHECKS_RESULTS)/6_final.odb
 IR_SWEEP_POWER ?= $(CHECKS_ROOT)/build/signoff/puw_engine/power/instances.tsv
 IR_SWEEP_OUT ?= $(CHECKS_OUT)/ir_sweep
 IR_SWEEP_STEPS ?= 0 10 20 30 40
 IR_SWEEP_FINE ?= 5
+# The finer steps go round this many of the worst coarse cases. A bump on the
+# block's edge feeds only once its landing covers 0.5 um of a strap of its
+# rail, so the drop jumps between offsets, and the worst coarse case need not
+# lie next to the worst case: on the grid of commit 06d3715 the coarse worst
+# was VSS at (40, 0) um with VDD first (14.44 mV), while VDD at (45, 40) um
+# with VSS first read 16.03 mV (run ir-grid-1).
+IR_SWEEP_REFINE ?= 3
 IR_SWEEP_SUPPLY ?= 0.7
 # Maps turn red at 2.4% of 0.7 V, the specification's limit at virus power.
 IR_MAP_SCALE_MV ?= 16.8
@@ -186,16 +193,17 @@ define ir_sweep_stage
 	  --supply $(IR_SWEEP_SUPPLY) --vsrc $(1)/CASE/RAIL.vsrc > $(1)/bumps.log
 	cases=$$(cd $(1) && ls -d *_V??); pids=; \
 	for part in $$(seq 0 $$(( $(IR_SWEEP_SESSIONS) - 1 ))); do \
+	  part_cases="$$(echo $$cases | tr ' ' '\n' | awk -v part=$$part -v parts=$(IR_SWEEP_SESSIONS) 'NR % parts == part')"; \
+	  test -n "$$part_cases" || continue; \
 	  IR_DB=$(IR_SWEEP_DB) IR_POWER=$(IR_SWEEP_POWER) IR_SUPPLY=$(IR_SWEEP_SUPPLY) IR_OUT=$(1) \
 	    IR_LAYER_OHMS="$(IR_LAYER_OHMS)" \
-	    IR_SOURCES=$(1)/CASE/RAIL.vsrc IR_TABLE=$(1)/drops.$$part.tsv \
-	    IR_CASES="$$(echo $$cases | tr ' ' '\n' | awk -v part=$$part -v parts=$(IR_SWEEP_SESSIONS) 'NR % parts == part')" \
+	    IR_SOURCES=$(1)/CASE/RAIL.vsrc IR_TABLE=$(1)/drops.$$part.tsv IR_CASES="$$part_cases" \
 	    $(OPENROAD_IR) -exit $(CHECKS_ROOT)/scripts/ir_study.tcl > $(1)/study.$$part.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	if [ $$status -ne 0 ]; then echo "ir-sweep: a session of $(1) failed, see $(1)/study.*.log"; exit 1; fi
-	(head -n 1 $(1)/drops.0.tsv; tail -q -n +2 $(1)/drops.*.tsv) > $(1)/drops.tsv
+	(head -n 1 $$(ls $(1)/drops.*.tsv | head -n 1); tail -q -n +2 $(1)/drops.*.tsv) > $(1)/drops.tsv
 endef
 
 # Case of the largest drop on either rail
@@ -208,9 +216,15 @@ ir-sweep:
 	test -s $(IR_SWEEP_POWER)
 	$(call ir_sweep_stage,$(IR_SWEEP_OUT)/coarse,$(foreach x,$(IR_SWEEP_STEPS),$(foreach y,$(IR_SWEEP_STEPS),--offset $(x) $(y))) \
 	  --first VDD VSS)
-	worst=$$($(call ir_worst,$(IR_SWEEP_OUT)/coarse/drops.tsv)) || exit 1; set -- $${worst//_/ }; \
-	$(MAKE) --no-print-directory ir-sweep-fine IR_SWEEP_AROUND="--offset $$1 $$2 --first $$3 --around $(IR_SWEEP_FINE)"
-	(cat $(IR_SWEEP_OUT)/coarse/drops.tsv; tail -n +2 $(IR_SWEEP_OUT)/fine/drops.tsv) > $(IR_SWEEP_OUT)/drops.tsv
+	tops=$$(awk -F'\t' 'NR > 1 { print ($$2 > $$7 ? $$2 : $$7), $$1 }' $(IR_SWEEP_OUT)/coarse/drops.tsv | \
+	  sort -rn | head -n $(IR_SWEEP_REFINE) | awk '{ print $$2 }'); \
+	test -n "$$tops" || { echo "ir-sweep: no coarse case to refine"; exit 1; }; \
+	rm -rf $(IR_SWEEP_OUT)/fine-*; n=0; \
+	for top in $$tops; do set -- $${top//_/ }; n=$$((n + 1)); \
+	  $(MAKE) --no-print-directory ir-sweep-fine IR_SWEEP_FINE_OUT=$(IR_SWEEP_OUT)/fine-$$n \
+	    IR_SWEEP_AROUND="--offset $$1 $$2 --first $$3 --around $(IR_SWEEP_FINE)" || exit 1; \
+	done
+	(cat $(IR_SWEEP_OUT)/coarse/drops.tsv; tail -q -n +2 $(IR_SWEEP_OUT)/fine-*/drops.tsv) > $(IR_SWEEP_OUT)/drops.tsv
 	worst=$$($(call ir_worst,$(IR_SWEEP_OUT)/drops.tsv)) || exit 1; echo $$worst > $(IR_SWEEP_OUT)/worst.txt; \
 	column -t -s $$'\t' $(IR_SWEEP_OUT)/drops.tsv; \
 	awk -F'\t' -v worst=$$worst '$$1 == worst { printf "ir-sweep: worst case %s, VDD %s mV (%s%%) at %s, VSS %s mV (%s%%) at %s\n", \
@@ -221,7 +235,7 @@ ir-sweep:
 
 .PHONY: ir-sweep-fine
 ir-sweep-fine:
-	$(call ir_sweep_stage,$(IR_SWEEP_OUT)/fine,$(IR_SWEEP_AROUND))
+	$(call ir_sweep_stage,$(IR_SWEEP_FINE_OUT),$(IR_SWEEP_AROUND))
 
 # Sign-off's feed points at the sweep's worst case
 ir-bumps:
