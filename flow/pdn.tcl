@@ -43,12 +43,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macros
 # A macro draws far more current per area than the logic around it, so each
-# macro gets a grid of its own, four times as dense as the core's on M5 and
-# wider on M6. Its M5 straps cross the macro's M4 supply stripes. M7 keeps a
-# gap of 0.6 um between pairs for signals that cross the macros. The M6
-# straps start 0.6 um into the macro's halo: from 0.3 um, the top strap of the
-# upper bank row fell where pdngen had to drop 96 of its M5 to M6 vias
-# (PDN-0195, run grid-1).
+# macro gets a grid of its own, four times as dense as the core's on M5. Its
+# M5 straps cross the macro's M4 supply stripes. M6 is the only layer on which
+# signals can cross a bank row from east to west, so it keeps 0.288 um straps
+# and eight tracks in every 1.35 um: with 0.544 um straps there, the router
+# was left with 92 violations over the banks after 15 passes, signals run on
+# M4 through the macros among them (run grid-2). M7 keeps a gap of 0.6 um
+# between pairs for signals that cross the macros.
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -58,7 +59,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells [lsort -unique $macro_masters] -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 0.675 -offset 0.3
-add_pdn_stripe -grid macros -layer M6 -width 0.544 -spacing 0.096 -pitch 1.35 -offset 0.6
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 1.35 -offset 0.3
 add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.096 -pitch 1.8 -offset 0.5
 
 add_pdn_connect -grid macros -layers {M4 M5}
