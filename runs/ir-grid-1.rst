@@ -76,6 +76,11 @@ x12    x7, M9 2 / 1 / 6 (the rule's width)                        17.20    u_ban
 x14    x12 and x10, core M6 0.288                                 16.75    u_bank_4/u_macro
 x17    x12 and x10, core M5 0.216 at 2.7 pitch                    17.05    u_queue/u_macro
 x13    x12 and x10, core M6 0.544                                 16.03    u_bank_4/u_macro
+f1     x13, macro M5 at 1.35 pitch, macro M6 at 2.7 pitch         17.51    u_queue/u_macro
+f2     x13, macro M5 at 1.35 pitch, macro M6 0.288 / 1.35         17.00    u_queue/u_macro
+f3     x13, macro M5 0.12 / 1.35, macro M6 at 2.7 pitch           18.87    u_queue/u_macro
+f5     x13, macro M6 at 2.7 pitch                                 16.85    u_bank_4/u_macro
+f4     x13, macro M6 0.288 / 1.35 from 0.3 um (as before)         16.45    u_bank_4/u_macro
 =====  ========================================================  =======  ===============
 
 The old macro grid's M6 straps start 0.3 um into the halo. With 0.544 um
@@ -87,10 +92,29 @@ M5's capacity in run grid-1.
 
 Variant x13 went into ``flow/pdn.tcl`` (commit 06d3715): 16.03 mV (2.29%)
 by the study against 21.68 mV (3.10%), at the offset that was worst for the
-old grid. In the core, M7 then leaves no signal track between its straps
+old grid. Its macro M6 left no track over the bank rows, and the router
+stalled there (run grid-2), so variants f1 to f5 relax the macro grid; f4
+(16.45 mV, 2.35%) replaced it (commit 89cc6f0). In the core, M7 then leaves no signal track between its straps
 (global route filled M7 to 2% in run whole-1) and M6 keeps about half its
 tracks (filled to 12%); over the macros M7 keeps a 0.6 um gap for signals in
 every 1.8 um.
 
-Not run here: the offset sweep on the new grid, placement and routing with
-it, and sign-off's ir check on it. Those follow in the runs that build it.
+Offsets on the grid of x13
+--------------------------
+
+``make ir-sweep`` on the copy with grid x13 (at the power of run clean-1,
+three sessions) found its coarse worst at (40, 0) um with VDD first: VSS
+14.44 mV (2.06%) at ``clkbuf_macro_1`` by the north bank row. The finer steps
+round that case stayed below it (14.95 mV at (40, 45) with VSS first), but
+the offset that was worst for the old grid reads more: VDD 16.03 mV at
+(45, 40) with VSS first. Single cases near it, VSS first: (46, 40) 15.63,
+(47, 40) 15.63, (47.5, 40) 15.59, (45, 35) 15.53 and (47, 35) 15.07 mV. An
+edge bump feeds only once its landing covers 0.5 um of a strap of its rail,
+so the drop jumps between neighbouring offsets and the coarse worst need not
+lie next to the worst case. The sweep now refines round the three worst
+coarse cases (``IR_SWEEP_REFINE``); a test with coarse steps at 40 um only
+and two refined cases found (45, 40) with VSS first, 16.03 mV.
+
+Not run here: placement and routing with the new grid, the offset sweep on
+such a routed database, and sign-off's ir check on it. Those follow in the
+runs that build it.

@@ -33,3 +33,5 @@ clean-2,2026-12-21,903b7a8,28,after the ECO (flow constraints),22.1,0.0,2.0,,,,c
 clean-2,2026-12-21,903b7a8,28,whole sign-off (SIGNOFF OPEN: ir at bump offset 45 40),22.1,,2.0,,0,10402,clean-2.rst
 views-2,2026-12-21,903b7a8,28,hand-off views and model comparison on the database of clean-2,,,,,,,views-2.rst
 grid-1,2026-12-21,903b7a8,28,global route with the grid candidate,5.58,0.0,,0,,14605,grid-1.rst
+ir-grid-1,2026-12-21,903b7a8,28,IR study of grid variants on copies of the routed database of clean-2 (VDD 21.68 to 16.03 mV at offset 45 40),,,,,,,ir-grid-1.rst
+grid-2,2026-12-21,903b7a8,28,make signoff of 3c1bbfd stopped in detailed route (92 violations inside the macros after 16 passes),5.08,0.0,,0,92,,grid-2.rst
