@@ -214,6 +214,6 @@ Power and IR drop
 
 The limit is 3% static drop per rail at 1.25 times power-virus power. Static drop is linear in current, so sign-off runs the virus at its own power against 2.4%. The macros add 4 mW for each bank and the queue and 8 mW for the weight memory. The virus runs every lane at full toggle, both streams at full rate and every clock gate forced open (bench run ``virus``), and it must draw at least 1.2 times the sustained workload's standard-cell power on the same netlist.
 
-The bumps form one 50 um array shared by both rails, VDD and VSS alternating like a checkerboard. Each rail's bumps then lie on a 70.7 um diagonal lattice, and no point of the die is more than 50 um from a bump of each rail. The integrator has not fixed the array's offset to the block, so the grid is sized and signed off at the worst of the offsets 0 and 25 um in x and y. Each bump is given to sign-off as feed points on the M9 straps of its rail under a 16 um square landing.
+The bumps form one 50 um array shared by both rails, VDD and VSS alternating like a checkerboard. Each rail's bumps then lie on a 70.7 um diagonal lattice, and no point of the die is more than 50 um from a bump of each rail. The integrator has not fixed the array's offset to the block, and the twelve copies see different offsets, so the grid is signed off at the worst offset of a sweep over one period of the array in x and y, with either rail on the first bump (``make ir-sweep``). Each bump is given to sign-off as feed points on the M9 straps of its rail under a 16 um square landing.
 
-The grid has M1 and M2 rails, M5 and M6 straps, M7 straps and M8 and M9 straps for the bump feed. The M5 straps cross every macro to reach its M4 supply stripes. The grid was sized from an IR run on the first placed floorplan (run record ``ir-study``).
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps and M8 and M9 straps for the bump feed. The M5 straps cross every macro to reach its M4 supply stripes. The grid was sized from an IR run on the first placed floorplan (run record ``ir-study``) and changed for the worst bump offset of the routed block (run records ``ir-offset-1``, ``ir-grid-1`` and ``grid-2``). Most of the drop then lies in M8 and M9, which are at their widest (2 um) and densest (1 um spacing) by the kit's rules, so M7 runs beside M9 at 80% cover in the core and M6 beside M8 at 0.544 um. Over the macros M5 is four times as dense as in the core, while M6 and M7 keep tracks for the signals that cross the bank rows and the weight memory.
