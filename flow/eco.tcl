@@ -293,6 +293,97 @@ foreach iterm $macro_pins {
 puts "ECO macro clock: $clock_swaps buffers moved to a slower flavour"
 report_corners "after macro clock swaps"
 
+# Clock leaves
+# With the grid of commit 89cc6f0, M7 in the core holds supply straps and the
+# clock routes keep to M4 to M6 there. After routing, one leaf net of the
+# array (16 pins over 52 x 22 um) had 65.7 ps of clock slew at TT against the
+# 60 ps limit, and the skew with macro pins was 90.8 ps at SS, from a lane-7
+# register (290.0 ps) to a binner register (380.9 ps) (run clean-3). Leaf
+# buffers only change flavour here, which keeps every wire.
+# - A leaf net whose worst clock pin slew at the slow corner is over
+#   leaf_slew_ps gets its leaf buffer, and the buffer that feeds it, in the
+#   faster flavour.
+# - Then, up to eight times, the leaf buffer of the latest register pin moves
+#   to the faster flavour and that of the earliest to the slower one. A move
+#   that leaves setup or hold negative at either corner, or does not narrow
+#   the spread, is undone and ends the loop.
+set leaf_slew_ps 75.0
+proc leaf_buffer {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return NULL }
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return NULL }
+  return [$driver getInst]
+}
+proc clock_spread {pins} {
+  set early ""
+  set late ""
+  foreach pin $pins {
+    set arrival [late_arrival $pin]
+    if {![string is double -strict $arrival]} continue
+    if {$early eq "" || $arrival < [lindex $early 0]} { set early [list $arrival $pin] }
+    if {$late eq "" || $arrival > [lindex $late 0]} { set late [list $arrival $pin] }
+  }
+  return [list $early $late]
+}
+proc timing_met {} {
+  return [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0}]
+}
+set leaf_worst [dict create]
+foreach pin $register_pins {
+  set buffer [leaf_buffer $pin]
+  set slew [get_property $pin slew_max]
+  if {$buffer eq "NULL" || ![string is double -strict $slew]} continue
+  set name [$buffer getName]
+  if {![dict exists $leaf_worst $name] || $slew > [lindex [dict get $leaf_worst $name] 0]} {
+    dict set leaf_worst $name [list $slew $pin]
+  }
+}
+set leaf_swaps 0
+dict for {name worst} $leaf_worst {
+  lassign $worst slew pin
+  if {$slew <= $leaf_slew_ps} continue
+  set buffer [$block findInst $name]
+  set feed_net [[$buffer findITerm A] getNet]
+  set feed [expr {$feed_net eq "NULL" ? "NULL" : [$feed_net getFirstOutput]}]
+  foreach inst [list $buffer [expr {$feed eq "NULL" ? "NULL" : [$feed getInst]}]] {
+    if {$inst eq "NULL" || [flavour_master $inst faster] eq "NULL"} continue
+    $inst swapMaster [flavour_master $inst faster]
+    incr leaf_swaps
+  }
+  puts [format "ECO clock leaf: %s at %.1f ps slow-corner slew (%s), now %.1f ps" $name $slew \
+    [get_full_name $pin] [get_property $pin slew_max]]
+}
+puts "ECO clock leaf: $leaf_swaps buffers moved to a faster flavour for slew"
+set clock_pins $register_pins
+foreach iterm $macro_pins {
+  lappend clock_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+set balance_swaps 0
+for {set round 0} {$round < 8} {incr round} {
+  lassign [clock_spread $clock_pins] early late
+  set spread [expr {[lindex $late 0] - [lindex $early 0]}]
+  puts [format "ECO clock spread: %.1f ps, earliest %.1f ps at %s, latest %.1f ps at %s" $spread \
+    [lindex $early 0] [get_full_name [lindex $early 1]] [lindex $late 0] [get_full_name [lindex $late 1]]]
+  set moves {}
+  foreach {end direction} [list $late faster $early slower] {
+    set buffer [leaf_buffer [lindex $end 1]]
+    if {$buffer eq "NULL" || [flavour_master $buffer $direction] eq "NULL"} continue
+    lappend moves [list $buffer [$buffer getMaster]]
+    $buffer swapMaster [flavour_master $buffer $direction]
+  }
+  if {[llength $moves] == 0} break
+  lassign [clock_spread $clock_pins] new_early new_late
+  if {![timing_met] || [lindex $new_late 0] - [lindex $new_early 0] >= $spread} {
+    foreach move $moves { [lindex $move 0] swapMaster [lindex $move 1] }
+    puts "ECO clock spread: last move undone"
+    break
+  }
+  incr balance_swaps [llength $moves]
+}
+puts "ECO clock spread: $balance_swaps leaf buffers moved"
+report_corners "after clock leaves"
+
 # Hold by threshold voltage
 # A cell whose output misses hold and has setup slack to spare moves to the
 # next slower flavour (SLVT to LVT, LVT to RVT).
