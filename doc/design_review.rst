@@ -56,7 +56,7 @@ Before design work, concrete cases were worked through the plan with only the re
      - IR: 5 to 8 W/mm2 is three to five times the density at which a stock-like mesh reached 1.3%, so the plan would see 4 to 6% against 2.4%. The first bump map left a corner 71 um from a VSS bump.
      - high
      - The grid is sized from an IR run on the first placed floorplan with the bump feed points, with denser M7 to M9 straps and extra M5 and M6 over the array and the banks.
-     - early IR study: VDD 4.94% on the first grid and 1.75% on the sized grid at the worst of the plan's offsets (run ir-study, an estimate). Sign-off ``ir``: pass in runs whole-1 and clean-1 at offset (5, 0), VDD 2.11% and VSS 1.56% against 2.4%. At the worst offset of the array it fails, VDD 3.02% (run clean-2), and stays open.
+     - early IR study: VDD 4.94% on the first grid and 1.75% on the sized grid at the worst of the plan's offsets (run ir-study, an estimate). Sign-off ``ir``: pass in runs whole-1 and clean-1 at offset (5, 0), VDD 2.11% and VSS 1.56% against 2.4%. At the worst offset of the array that grid failed, VDD 3.02% (run clean-2). The grid then changed for that offset (runs ir-grid-1 and grid-2: M7 at 80% cover and 0.544 um M6 in the core, denser macro M5, M9 within its 2 um maximum width); sign-off ``ir``: pass, VDD 2.30% and VSS 1.19% at the worst offset (run clean-3).
    * - 10
      - The cone check on a write of the cut could be bypassed by narrowing the bin width afterwards, and a candidate 14 LSB away then fell outside the window.
      - medium
@@ -91,7 +91,7 @@ Before design work, concrete cases were worked through the plan with only the re
      - Each rail was given its own 50 um bump lattice, about twice the bumps that one 50 um array shared by both rails provides, so a grid just meeting 2.4% would miss on the die.
      - high
      - The grid is sized and signed off with VDD and VSS alternating on one 50 um array, at the worst offset of the array to the block.
-     - early IR study: VDD 1.71% to 1.97% over x offsets of 0 to 45 um at y = 0 (run ir-study, an estimate, VSS not solved there). Sign-off ``ir`` at the worst of them, offset (5, 0): pass in run whole-1. Over x and y on the routed layout (run ir-offset-1) the worst offset is (45, 40) with VSS first, 2.80% by our study, and sign-off ``ir`` fails there with VDD 3.02% (run clean-2). Open in the pending list.
+     - early IR study: VDD 1.71% to 1.97% over x offsets of 0 to 45 um at y = 0 (run ir-study, an estimate, VSS not solved there). Sign-off ``ir`` at the worst of them, offset (5, 0): pass in run whole-1. Over x and y on the routed layout (run ir-offset-1) the worst offset is (45, 40) with VSS first, 2.80% by our study, and sign-off ``ir`` failed there with VDD 3.02% (run clean-2). With the changed grid the sweep on the routed layout finds the same worst offset, 2.35% by our study (run ir-sweep-2), and sign-off ``ir`` passes there, VDD 2.30% (run clean-3).
    * - 17
      - A register-domain reset during a commit let the core finish the old access after the host had raised a new request, so the new write was acknowledged and never executed.
      - high

@@ -227,9 +227,9 @@ Power
 
 At the power virus (every lane at full toggle, both streams at full rate, every clock gate forced open) one copy draws 119.0 mW at TT (sign-off, run clean-2), averaged over the whole 12.2 us run. Of that, 96.8 mW is in the macros: their Liberty power plus the specification's 4 mW for each bank and the queue and 8 mW for the weight memory, each read every cycle. The standard cells draw the rest. In the part of each run that streams weights, the standard cells draw 28.6 mW at the virus and 16.2 mW at the sustained workload at TT, a ratio of 1.768 (our own check on the final netlist of run clean-2). Twelve copies therefore draw about 1.43 W at the virus. ``make virus`` runs the virus on a netlist and writes its activity as SAIF, which is the stimulus for the die's own power and IR runs.
 
-The grid assumes one 50 um bump array over the block, shared by both rails, with VDD and VSS alternating like a checkerboard and a 16 um landing on each bump. Each rail's bumps then lie on a 70.7 um diagonal lattice. A bump feeds the block only where its landing covers one of the block's M9 straps of its rail. Sign-off feeds the block at the points of ``signoff/puw_engine.bumps.toml``, which holds the worst offset of a sweep over one period of the array in x and y on the routed block (``make ir-sweep``, run ir-offset-1): VSS on the bump at (45, 40) um from the block's south-west corner. The south-west corner then lies 50 um or more from the nearest VDD bumps.
+The grid assumes one 50 um bump array over the block, shared by both rails, with VDD and VSS alternating like a checkerboard and a 16 um landing on each bump. Each rail's bumps then lie on a 70.7 um diagonal lattice. A bump feeds the block only where its landing covers one of the block's M9 straps of its rail (2 um wide at a 6 um pitch, the rails alternating, the first VSS strap 2.24 um from the block's west edge). Sign-off feeds the block at the points of ``signoff/puw_engine.bumps.toml``, which holds the worst offset of a sweep over one period of the array in x and y on the routed block (``make ir-sweep``, runs ir-offset-1 and ir-sweep-2): VSS on the bump at (45, 40) um from the block's south-west corner. The south-west corner then lies 50 um or more from the nearest VDD bumps, and the VDD bumps at (-5, 40) and (-5, 140) um land beside the block.
 
-The static drop of the block alone, at virus power with ideal supplies at the bumps, is then 3.02% on VDD (21.1 mV, at the queue) and 1.64% on VSS (11.5 mV) of the 0.7 V supply (sign-off, run clean-2). That is over the specification's 2.4% for the block, and the block is not signed off on it. At the former offset (5, 0) the drop was 2.11% and 1.56% (run clean-1). The specification allows 3% per rail at 1.25 times virus power for the block and the die together. At 1.25 times virus power and the worst offset the block alone takes about 3.8% on VDD, more than the whole budget, and about 2.05% on VSS, which leaves the die 0.95% (6.7 mV) on that rail. These figures will change with the grid change that the block still needs (see the README).
+The static drop of the block alone, at virus power with ideal supplies at the bumps, is then 2.30% on VDD (16.1 mV, at bank 4 in the south-west) and 1.19% on VSS (8.35 mV) of the 0.7 V supply (sign-off, run clean-3), within the specification's 2.4% for the block. Our own study reads 2.35% on VDD at the same offset (run ir-sweep-2). The specification allows 3% per rail at 1.25 times virus power for the block and the die together. At 1.25 times virus power and the worst offset the block alone takes about 2.88% on VDD, which leaves the die's grid and bumps 0.12% (0.8 mV) on that rail, and about 1.49% on VSS, which leaves 1.51%. At a copy whose offset is kinder the block takes less (2.11% and 1.56% at offset (5, 0) with the old grid, run clean-1). The die's own drop must be allotted accordingly, or the worst offsets kept away from the copies.
 
 Keep-out
 --------

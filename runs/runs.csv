@@ -35,3 +35,5 @@ views-2,2026-12-21,903b7a8,28,hand-off views and model comparison on the databas
 grid-1,2026-12-21,903b7a8,28,global route with the grid candidate,5.58,0.0,,0,,14605,grid-1.rst
 ir-grid-1,2026-12-21,903b7a8,28,IR study of grid variants on copies of the routed database of clean-2 (VDD 21.68 to 16.03 mV at offset 45 40),,,,,,,ir-grid-1.rst
 grid-2,2026-12-21,903b7a8,28,make signoff of 3c1bbfd stopped in detailed route (92 violations inside the macros after 16 passes),5.08,0.0,,0,92,,grid-2.rst
+clean-3,2026-12-21,903b7a8,28,make signoff of 89cc6f0 from a fresh clone (SIGNOFF FAIL: clock slew at TT; ir passes at VDD 2.30%),12.2,,4.1,0,0,10415,clean-3.rst
+ir-sweep-2,2026-12-21,903b7a8,28,bump offset sweep on the routed database of clean-3 (worst 45 40 VSS first: VDD 16.47 mV),,,,,,,clean-3.rst
