@@ -234,17 +234,17 @@ The static drop of the block alone, at virus power with ideal supplies at the bu
 Keep-out
 --------
 
-The 15 x 15 um keep-out for the die's process monitor and thermal sensor lies at (106.788, 95.823) to (121.788, 110.823) um, with its lower-left corner at 52% of the block's width and 70% of its height. It holds no cell and no shape on M1 to M4. Above it the block's GDS covers this share of the keep-out (run views-1, ``scripts/keepout_layers.py``):
+The 15 x 15 um keep-out for the die's process monitor and thermal sensor lies at (106.788, 95.823) to (121.788, 110.823) um, with its lower-left corner at 52% of the block's width and 70% of its height. It holds no cell and no shape on M1 to M4. Above it the block's GDS covers this share of the keep-out (GDS of run clean-3, ``scripts/keepout_layers.py``; the grid of that run covers M6 and M7 far more than the one of run views-1, which read 16.2% and 20.3% there):
 
 =====  ==========
 layer  covered
 =====  ==========
 M1-M4  0%
-M5     10.7%
-M6     16.2%
-M7     20.3%
+M5     12.4%
+M6     44.9%
+M7     80.8%
 M8     66.7%
-M9     73.3%
+M9     66.7%
 =====  ==========
 
 The die may place the monitor in the keep-out and wire it on M1 to M4 inside it. Its connections can only leave through the gaps of the block's M5 to M9 above it, and the abstract obstructs M5 to M7 there in full, so the path out must be agreed with the block and drawn with a detailed view of that window. The LEF's outline covers the keep-out too, so the die's placer must be allowed to place the monitor over the block.

@@ -107,3 +107,56 @@ power ratio 1.768, SLVT share 27.10%); ``make signoff`` exited with an
 error because of the skew check.
 
 The ECO stage's new clock leaf step and its rerun are run clean-4.
+
+Run clean-4: the clock leaf step
+================================
+
+Run clean-4 is ``make signoff`` of commit ec5256b in the build of run
+clean-3. Only the ECO stage's script and the pending list had changed, so the
+flow kept every stage up to the routed database and redid the ECO stage
+(207 s), the final stage, the whole sign-off, the views and our own checks.
+
+The ECO stage's new clock leaf step (``flow/eco.tcl``)::
+
+    ECO clock leaf: clkbuf_leaf_8_u_network\/mac_array\/lane_clk\[0\] at 78.3 ps slow-corner slew (u_network/mac_array/lane[7].product_value[14]$_DFF_P_/CLK), now 72.9 ps
+    ECO clock leaf: 2 buffers moved to a faster flavour for slew
+    ECO clock spread: 84.5 ps, earliest 315.4 ps at u_network/mac_array/lane[7].operand_value[0]$_DFF_P_/CLK, latest 399.9 ps at u_frontend/u_binner/bank_we[1]$_SDFF_PP0_/CLK
+    ECO clock spread: 66.8 ps, earliest 321.4 ps at u_weights/u_macro/clk, latest 388.2 ps at u_frontend/u_binner/bank_we[1]$_SDFF_PP0_/CLK
+    ECO clock spread: 5 leaf buffers moved
+    ECO after clock leaves, slow: setup 4.2 ps (tns 0.0 ps), hold 7.9 ps (tns 0.0 ps)
+    ECO after clock leaves, fast: setup 271.8 ps (tns 0.0 ps), hold 4.1 ps (tns 0.0 ps)
+
+(The step's arrivals carry the flow's 5% late derate.)
+
+================================  =============  =============
+own skew check, macro pins in     clean-3        clean-4
+================================  =============  =============
+SS                                90.8 ps FAIL   73.7 ps
+TT                                75.8 ps        63.8 ps
+FF                                67.3 ps        59.4 ps
+insertion delay at SS             380.9 ps       369.7 ps
+================================  =============  =============
+
+Sign-off::
+
+    FAIL  clocks       21 of 24 items passed, 475 s
+            fail slew/func/TT: 65.59 ps (at most 60), u_network/mac_array/lane[7].product_value[14]$_DFF_P_/CLK; 4 of 8006 pins over
+    SIGNOFF FAIL puw_engine (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The skew closed, and ``ir`` passed as in clean-3 (VDD 2.30%, VSS 1.19%), but
+the faster flavour moved the slew at TT by 0.1 ps: the leaf's slew comes from
+its 44 um of wire on M4 to M6, not from its buffer. Sign-off reads skew
+62.1 ps, setup +4.2 ps and hold +4.1 ps (FF). The views built, and every own
+check passed (scan shift, four-state, power ratio 1.768, SLVT share 27.10%,
+skew above); ``make signoff`` exited with an error only because of the
+sign-off's verdict. The clock slew stands in ``signoff/pending``
+(``puw_engine:clocks``) with that cause: the fix needs the far pins moved to
+a nearer leaf, or a larger leaf buffer, with an incremental route, which was
+not run in this session.
+
+Not run
+-------
+
+The model comparison of the views (``make model-compare``) was not repeated
+on these views; the integration notes' model tables still come from run
+views-2. The largest fanout after routing was not read.

@@ -1,6 +1,6 @@
 """Small PNG of the finished layout for the README and the run records.
 
-    $PYTHON_EXE scripts/layout_picture.py GDS LYP OUT.png [--width 600]
+    $PYTHON_EXE scripts/layout_picture.py GDS LYP OUT.png [--width 600] [--top M7]
 """
 
 import argparse
@@ -16,6 +16,8 @@ def main():
     parser.add_argument("lyp")
     parser.add_argument("out")
     parser.add_argument("--width", type=int, default=600)
+    parser.add_argument("--top", choices=[f"M{level}" for level in range(2, 8)], default="M7",
+                        help="highest metal drawn; M7 and M6 hold wide supply straps in the core")
     args = parser.parse_args()
 
     view = lay.LayoutView()
@@ -26,12 +28,12 @@ def main():
     view.load_layer_props(args.lyp)
     view.max_hier()
 
-    # Only M2 to M7 are drawn, solid and in colours of our own, because the
-    # kit's stipples fade to white at this size and M1 and the cell outlines
-    # turn into a grey mesh.
+    # Only M2 to the top metal (M7 unless --top says less) are drawn, solid
+    # and in colours of our own, because the kit's stipples fade to white at
+    # this size and M1 and the cell outlines turn into a grey mesh.
     colours = {"M2": 0x40c0ff, "M3": 0x40ff80, "M4": 0xffe040,
                "M5": 0xff8040, "M6": 0xff4080, "M7": 0xc060ff}
-    pattern = re.compile(r"\b(M[2-7]) drawing")
+    pattern = re.compile(rf"\b(M[2-{args.top[1]}]) drawing")
     layers = view.begin_layers()
     while not layers.at_end():
         node = layers.current()
