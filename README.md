@@ -2,51 +2,53 @@
 
 Bhiwandi-PUW is a neural pileup-weighting engine for a Level-1 trigger correlator. For every neutral particle candidate it gathers the charged candidates in a cone around it, keeps the eight leading ones by pT, runs an INT8 dense network (40 inputs, 16 and 8 hidden units, one output) on their features and returns an 8-bit weight. One engine serves one detector region and keeps up with an event every 150 cycles of its 1.002 GHz clock. This repository takes the block `puw_engine` from SystemVerilog RTL to a routed layout in ASAP7 with OpenROAD-flow-scripts, with ten SRAM macros, and signs it off.
 
-![puw_engine routed, M2 to M7 only (M2 blue, M3 green, M4 yellow, M5 orange, M6 red, M7 violet): eight banks in two rows in the west half, the queue at the west edge, the weight memory in the east, the keep-out north of the middle](runs/clean-1-layout.png)
+![puw_engine routed, M2 to M5 only (M2 blue, M3 green, M4 yellow, M5 orange): eight banks in two rows in the west half, the queue at the west edge, the weight memory in the east, the keep-out north of the middle](runs/clean-3-layout.png)
 
-*The frozen RTL routed by a clean `make signoff`, from the GDS of run clean-1.*
+*The frozen RTL routed by a clean `make signoff` of commit 89cc6f0, from the GDS of run clean-3, M2 to M5 only: M6 and M7 carry wide supply straps over most of the core and would hide the rest.*
 
-**Status: not signed off (SIGNOFF OPEN).** The RTL is frozen at commit 903b7a8 with `LANES` = 28. `make signoff` on a fresh clone of commit 82da80d, with an empty build folder and twelve threads, ran the flow in 2 h 02 min and ended with SIGNOFF PASS (run clean-1), 27 checks passing and `lock` not applicable in that clone (`signoff lock` passed in the checkout). Two of our own results then changed the picture. Our skew check read 84.0 ps at SS on the routed database, over the 80 ps limit, because three macros were clocked early; an ECO step fixed that (run clean-2). And the bump offset sweep on the routed database (run ir-offset-1) found an offset at which the VDD drop is 3.02% by sign-off, over the 2.4% limit. With that offset in the bump file, the whole sign-off of run clean-2 (commit cc81929) ends SIGNOFF OPEN, with `ir` listed in `signoff/pending`. The grid needs a change that has not been made yet, so release 1.0 has not been made either.
+**Status: not signed off (SIGNOFF FAIL on clock slew).** The RTL is frozen at commit 903b7a8 with `LANES` = 28. At the worst bump offset the old grid missed the IR limit (VDD 3.02%, run clean-2). The grid changed for it (runs ir-grid-1 and grid-2), and `make signoff` on a fresh clone of commit 89cc6f0, with an empty build folder and twelve threads, ran the flow in 1 h 28 min (run clean-3): sign-off's `ir` now passes at the worst offset, VDD 2.30% and VSS 1.19%, and the sweep on that routed database finds no worse offset (run ir-sweep-2). But one leaf net of the MAC array now has 65.7 ps of clock slew at TT against 60 ps, because M7 in the core carries supply straps and that leaf routes 44 um on M4 to M6, and our skew check read 90.8 ps at SS. An ECO step brought the skew to 73.7 ps and left the slew at 65.6 ps (run clean-4, commit ec5256b in the same build): SIGNOFF FAIL with 27 checks passing and `clocks` failing on 4 of 8,006 clock pins. The slew is listed in `signoff/pending`; its fix (the far pins on a nearer leaf, or a larger leaf buffer, with an incremental route) is not made yet. Release 1.0 has not been made: `signoff run --release` on the build of clean-4 is recorded in `runs/release-1.0.rst`.
 
 ## Targets and results
 
-Figures name the run that made them. Runs are recorded in `runs/` (table `runs/runs.csv`). Runs clean-1 and clean-2 share one routed database; clean-2 reran the ECO stage, the final stage and the whole sign-off on it. Timing and power figures rest on the SRAMs' typical-only views and are estimates.
+Figures name the run that made them. Runs are recorded in `runs/` (table `runs/runs.csv`). Runs clean-3 and clean-4 share one routed database (as clean-1 and clean-2 did); clean-4 reran the ECO stage, the final stage and the whole sign-off on it. Timing and power figures rest on the SRAMs' typical-only views and are estimates.
 
 | target | limit | result | run |
 |---|---|---|---|
-| whole sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS at the old bump offset (clean-1); SIGNOFF OPEN at the worst offset, `ir` open (clean-2) | clean-1, clean-2 |
-| routed timing, every mode and corner | >= 0 | setup +22.1 ps (func and mbist at SS), hold +2.0 ps (every mode at FF) | clean-2 |
-| static IR drop at virus power, worst bump offset | <= 2.4% per rail | open: VDD 3.02% (21.1 mV), VSS 1.64% (11.5 mV) at offset (45, 40) um; 2.11% and 1.56% at the old offset (5, 0) | clean-2, clean-1 |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each port | pass (electrical 19 of 19); worst slew 0.299 ns at SS and 0.208 ns at FF against 0.32 ns; fanout held to 32 by the flow's constraints, not read after routing; every scan port buffered (floorplan check) | clean-2, CI of commit 82da80d |
-| clock slew at TT | <= 60 ps | 45.4 ps worst clock pin (own leaf report), clocks 24 of 24 | clean-1 |
-| core-domain clock skew, macro pins included, own check | <= 80 ps (plan 50 ps) | SS 73.2, TT 66.8, FF 62.6 ps on the routed database; 84.0 ps at SS before the macro clock step | clean-2, clean-1 |
-| detailed routing | no violation | 0 violations after seven passes in 1 h 10 min on 12 threads (30.4 GB), against 3 h 11 min in run whole-1 | clean-1 |
-| flow from an empty build folder | under 4.5 h | 2 h 02 min to the final database, then 21 min for the whole sign-off beside the views and our checks, 2 h 26 min (8,754 s) in all | clean-1 |
-| routing, LVS, DRC | pass | pass (LVS traces metal and vias to cell pins, since the kit has no device deck) | clean-1, clean-2 |
-| virus power | estimate | 119.0 mW at TT, 96.8 mW of it in the macros | clean-1 |
-| virus to workload cell power | >= 1.2 | 1.768 (28.6 mW against 16.2 mW) on the final netlist | clean-1 |
-| latency, neutral to weight | <= 68 cycles | 54 cycles | clean-1 |
-| mean cycles per event | <= 150 | 145 | clean-1 |
-| bench, coverage, mutants | pass | pass: lines 100%, branches 99.7%, mutants 28 of 30 and 19 of 20 | clean-1 |
-| netlist against the RTL, against synthesis, gate-level bench, structure, crossings | pass | pass on the routed netlist | clean-1 |
-| outline | 3:2, 52% starting utilization | 205.362 x 136.890 um (die 28,112 um2), 55.3% after routing | clean-1 |
-| keep-out, pin sides, macro orientation, layers, scan chains, scan port buffers | as the plan | 20 of 20 passed | floorplan check, CI of commit 82da80d |
-| constraints by mode | no unconstrained endpoint, no unmatched name | pass | clean-1 |
-| SLVT share of cells | <= 35% | 27.16% | clean-1 |
-| scan shift through every chain | 16 chains, none changing clock | SCAN PASS: 16 chains, flush and 528 random bits intact, on the final netlist | clean-1 |
-| four-state reset check | no unknown control output | pass | clean-1 |
-| cells | ceiling 100,000 | 80,437 placed | clean-1 |
-| CI (`make test` on a clean clone, empty HOME) | about 20 minutes | pass in 1,037 s (commit 82da80d) and 1,315 s (commit db7415b), each with other flow jobs running beside it | CI replicas |
+| whole sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, `clocks` failed (clock slew at TT on one leaf net); earlier SIGNOFF PASS with the old grid at the old bump offset (clean-1) | clean-4, clean-1 |
+| routed timing, every mode and corner | >= 0 | setup +4.2 ps (func and mbist at SS), hold +4.1 ps (every mode at FF) | clean-4 |
+| static IR drop at virus power, worst bump offset | <= 2.4% per rail | pass: VDD 2.30% (16.1 mV at bank 4), VSS 1.19% (8.35 mV) at offset (45, 40) um with VSS first, the worst of the sweep on the routed database (our study 2.35%); the old grid read 3.02% there | clean-3, ir-sweep-2, clean-2 |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each port | pass (electrical 19 of 19); worst slew 0.300 ns at SS and 0.258 ns at FF against 0.32 ns; fanout held to 32 by the flow's constraints, not read after routing; every scan port buffered (floorplan check) | clean-4, CI replica of commit 45f584a |
+| clock slew at TT | <= 60 ps | fail: 65.6 ps on 4 pins of one leaf net of the MAC array (16 pins over 52 x 22 um); the next leaf 47.8 ps; 45.4 ps with the old grid (clean-1) | clean-4, clean-3 |
+| core-domain clock skew, macro pins included, own check | <= 80 ps (plan 50 ps) | SS 73.7, TT 63.8, FF 59.4 ps on the routed database after the clock leaf step; 90.8 ps at SS before it; sign-off 62.1 ps | clean-4, clean-3 |
+| detailed routing | no violation | 0 violations after seven passes in 51 min on 12 threads (34.1 GB); with the first grid candidate's macro M6 the router stalled at 92 (grid-2) | clean-3, grid-2 |
+| flow from an empty build folder | under 4.5 h | 1 h 28 min (5,252 s) to the final database, then about 20 min for the whole sign-off beside the views and our checks | clean-3 |
+| routing, LVS, DRC | pass | pass (LVS traces metal and vias to cell pins, since the kit has no device deck) | clean-4 |
+| virus power | estimate | 119.2 mW at TT, 96.8 mW of it in the macros | clean-4 |
+| virus to workload cell power | >= 1.2 | 1.768 (28.6 mW against 16.2 mW) on the final netlist | clean-4 |
+| latency, neutral to weight | <= 68 cycles | 54 cycles | clean-4 |
+| mean cycles per event | <= 150 | 145 | clean-4 |
+| bench, coverage, mutants | pass | pass: lines 100%, branches 99.7%, control mutants 95% (19 of 20) | clean-4 |
+| netlist against the RTL, against synthesis, gate-level bench, structure, crossings | pass | pass on the routed netlist | clean-4 |
+| outline | 3:2, 52% starting utilization | 205.362 x 136.890 um (die 28,112 um2), 55.3% after routing | clean-4 |
+| keep-out, pin sides, macro orientation, layers, scan chains, scan port buffers | as the plan | 20 of 20 passed | floorplan check, CI replica of commit 45f584a |
+| constraints by mode | no unconstrained endpoint, no unmatched name | pass | clean-4 |
+| SLVT share of cells | <= 35% | 27.10% | clean-4 |
+| scan shift through every chain | 16 chains, none changing clock | SCAN PASS: 16 chains, flush and 528 random bits intact, on the final netlist | clean-4 |
+| four-state reset check | no unknown control output | pass | clean-4 |
+| cells | ceiling 100,000 | 80,628 placed | clean-4 |
+| CI (`make test` on a clean clone, empty HOME) | about 20 minutes | pass in 991 s (commit b2d38b0) and 1,353 s (commit 45f584a), each beside a flow run | CI replicas |
 
 ## What is open
 
-- **IR drop at the worst bump offset.** With VSS on the bump at (45, 40) um, the south-west corner lies 50 um or more from the nearest VDD bumps, and sign-off reads a VDD drop of 3.02% at the queue macro. M8 and M9 are at their widest. Grid variants built on copies of the routed database (run ir-offset-1) show that denser lower straps alone gain 9%, and that most of the rest lies in the macros' own grid: with denser and wider M5 to M7 straps over the macros and in the core, our study reads 2.21%, which by sign-off's higher reading would be about 2.38%, at the limit with no margin. The grid change goes in the floorplan, so it needs a new placement and route. That variant reached global route without overflow and with unchanged setup slack (run grid-1), but its grid loses 96 vias at the banks' north edges, the router's first pass left 49% more violations than in clean-1, and it has not been routed or signed off, so it is not in the flow yet.
-- **Release 1.0.** It waits for a sign-off that passes at the worst bump offset.
-- **Skew target.** Skew meets the 80 ps limit but not the plan's 50 ps design target after three attempts (cluster diameter 40 um in whole-1, 20 um in closure-2, far sinks moved in closure-3 and clean-1, macro clock buffers slowed in clean-2); see `signoff/pending`.
+- **Clock slew at TT.** With the grid that closed IR, M7 in the core carries supply straps with no track between them, and one leaf net of the MAC array (`clknet_leaf_8` of `lane_clk[0]`, 16 pins over 52 x 22 um) routes 44 um on M4 to M6: 65.6 ps at TT against 60 ps on 4 pins (runs clean-3 and clean-4). A faster leaf-buffer flavour moved it by 0.1 ps. Its far pins need a nearer leaf, or the leaf a larger buffer, with an incremental route, which is not done yet. It stands in `signoff/pending`, and the block is not signed off.
+- **Release 1.0.** Not made: `signoff run --release` on the build of clean-4 fails on the clock slew (`runs/release-1.0.rst`).
+- **M9 width in the earlier runs.** Until commit 06d3715, M9 straps were 3 um wide, over the 2 um maximum of the kit's rule M9.W.5; the DRC check as coded only flags shapes over 4 um, so runs clean-1 and clean-2 passed it. The grid now keeps M9 at 2 um (run ir-grid-1).
+- **IR margin.** At the worst offset the block alone takes 2.30% of the 2.4% (sign-off) and 2.35% by our study; at 1.25 times virus power that is about 2.88% of the die's 3% budget on VDD (integration notes). The sweep's steps are 10 um, then 5 um round the three worst cases; offsets in between were solved only near (45, 40) um (run ir-grid-1).
+- **Skew target.** Skew meets the 80 ps limit but not the plan's 50 ps design target after three attempts (cluster diameter 40 um in whole-1, 20 um in closure-2, far sinks moved in closure-3 and clean-1), nor after the ECO's macro clock and clock leaf steps (73.7 ps at SS in clean-4); see `signoff/pending`.
 - **Size.** The design is larger than the statement of work's 50,000 cells. Synthesis gives about 80,000 at 28 lanes, the smallest lane count, and the plan's size table compares every unit with its estimate.
 - **Mutants.** Three mutants of the last draw survive. The verification plan names them with their reasons.
 - **Core reset during a register access.** From the RTL, an access acknowledged just before a core reset can be executed again after it. No bench run covers it, and the integration notes ask for an idle register port around a core reset.
-- **Views.** The views were rebuilt on the database of run clean-2 and compared with the block again (run views-2). The clock insertion measured from the pin, the pin positions and the scan-chain figures of the integration notes still come from run whole-1.
+- **Views.** `make signoff` rebuilt the views on the database of run clean-4; the model comparison of the integration notes was not repeated on them and still comes from run views-2 (the old grid). The clock insertion measured from the pin, the pin positions and the scan-chain figures of the integration notes come from earlier runs.
 
 ## Building and testing
 
