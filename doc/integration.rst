@@ -3,7 +3,7 @@ Bhiwandi-PUW integration notes
 
 ``puw_engine`` is one pileup-weighting engine, and the correlator die places twelve copies, one per detector region. Each copy is a hard block of 205.362 x 136.890 um with its own clock tree, power grid and scan chains. These notes give what the die needs to place, wire, time, test and power it. The ports and their behaviour are specified in the Bhiwandi-PUW interface document, and the function and floorplan in the Bhiwandi-PUW plan.
 
-Every figure names the run that made it. Run clean-2 is the last routed database that went through the whole sign-off run (verdict SIGNOFF OPEN, with the IR drop at the worst bump offset open, see the README), and its power, IR and clock arrival figures are given here. The views were built from that database in the same run, and run views-2 compared the timing model with it and timed its ports against the specification's budgets. The pin positions, the keep-out coverage, the clock insertion from the pin and the scan chains still come from run whole-1, the database before it, whose views run views-1 built and checked.
+Every figure names the run that made it. Run clean-4 is the last routed database that went through the whole sign-off run (verdict SIGNOFF FAIL, clock slew at TT on one leaf net, see the README), with the grid that passes the IR limit at the worst bump offset; its power, IR and keep-out figures are given here, and ``make signoff`` built the views from it. The clock arrival, port timing and model tables come from run clean-2 and its views (run views-2), on the old grid, and were not measured again; the pin positions, the clock insertion from the pin and the scan chains come from run whole-1, whose views run views-1 built and checked. The pins, the scan chains and the RTL are the same in all of them.
 
 Views
 -----
@@ -225,7 +225,7 @@ Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and no chain changes clock.
 Power
 -----
 
-At the power virus (every lane at full toggle, both streams at full rate, every clock gate forced open) one copy draws 119.0 mW at TT (sign-off, run clean-2), averaged over the whole 12.2 us run. Of that, 96.8 mW is in the macros: their Liberty power plus the specification's 4 mW for each bank and the queue and 8 mW for the weight memory, each read every cycle. The standard cells draw the rest. In the part of each run that streams weights, the standard cells draw 28.6 mW at the virus and 16.2 mW at the sustained workload at TT, a ratio of 1.768 (our own check on the final netlist of run clean-2). Twelve copies therefore draw about 1.43 W at the virus. ``make virus`` runs the virus on a netlist and writes its activity as SAIF, which is the stimulus for the die's own power and IR runs.
+At the power virus (every lane at full toggle, both streams at full rate, every clock gate forced open) one copy draws 119.2 mW at TT (sign-off, run clean-4; 119.0 mW in run clean-2 with the old grid), averaged over the whole 12.2 us run. Of that, 96.8 mW is in the macros: their Liberty power plus the specification's 4 mW for each bank and the queue and 8 mW for the weight memory, each read every cycle. The standard cells draw the rest. In the part of each run that streams weights, the standard cells draw 28.6 mW at the virus and 16.2 mW at the sustained workload at TT, a ratio of 1.768 (our own check on the final netlist of runs clean-2 and clean-4). Twelve copies therefore draw about 1.43 W at the virus. ``make virus`` runs the virus on a netlist and writes its activity as SAIF, which is the stimulus for the die's own power and IR runs.
 
 The grid assumes one 50 um bump array over the block, shared by both rails, with VDD and VSS alternating like a checkerboard and a 16 um landing on each bump. Each rail's bumps then lie on a 70.7 um diagonal lattice. A bump feeds the block only where its landing covers one of the block's M9 straps of its rail (2 um wide at a 6 um pitch, the rails alternating, the first VSS strap 2.24 um from the block's west edge). Sign-off feeds the block at the points of ``signoff/puw_engine.bumps.toml``, which holds the worst offset of a sweep over one period of the array in x and y on the routed block (``make ir-sweep``, runs ir-offset-1 and ir-sweep-2): VSS on the bump at (45, 40) um from the block's south-west corner. The south-west corner then lies 50 um or more from the nearest VDD bumps, and the VDD bumps at (-5, 40) and (-5, 140) um land beside the block.
 
