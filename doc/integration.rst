@@ -3,7 +3,7 @@ Bhiwandi-PUW integration notes
 
 ``puw_engine`` is one pileup-weighting engine, and the correlator die places twelve copies, one per detector region. Each copy is a hard block of 205.362 x 136.890 um with its own clock tree, power grid and scan chains. These notes give what the die needs to place, wire, time, test and power it. The ports and their behaviour are specified in the Bhiwandi-PUW interface document, and the function and floorplan in the Bhiwandi-PUW plan.
 
-Every figure names the run that made it. Run clean-4 is the last routed database that went through the whole sign-off run (verdict SIGNOFF FAIL, clock slew at TT on one leaf net, see the README), with the grid that passes the IR limit at the worst bump offset; its power, IR and keep-out figures are given here, and ``make signoff`` built the views from it. The clock arrival, port timing and model tables come from run clean-2 and its views (run views-2), on the old grid, and were not measured again; the pin positions, the clock insertion from the pin and the scan chains come from run whole-1, whose views run views-1 built and checked. The pins, the scan chains and the RTL are the same in all of them.
+Every figure names the run that made it. Run clean-4 is the last routed database that went through the whole sign-off run (verdict SIGNOFF FAIL, clock slew at TT on one leaf net, see the README), with the grid that passes the IR limit at the worst bump offset; its power, IR and keep-out figures are given here, and ``make signoff`` built the views from it. The clock arrival, port timing and model tables come from run clean-2 and its views (run views-2), on the old grid, and were not measured again; the pin positions, the clock insertion from the pin and the scan chains come from run whole-1, whose views run views-1 built and checked. The RTL is the same in all of them; the pin and chain figures were not compared between these runs.
 
 Views
 -----
