@@ -21,7 +21,20 @@ floorplan 106, placement 380, legalization 217, clock tree 278, global route
 Verdict
 -------
 
-RELEASE_VERDICT
+The run took 936 s and ended::
+
+    FAIL  clocks       21 of 24 items passed, 509 s
+            fail slew/func/TT: 65.59 ps (at most 60), u_network/mac_array/lane[7].product_value[14]$_DFF_P_/CLK; 4 of 8006 pins over
+            fail slew/scan_shift/TT: 65.59 ps (at most 60), u_network/mac_array/lane[7].product_value[14]$_DFF_P_/CLK; 4 of 8006 pins over
+            fail slew/mbist/TT: 65.59 ps (at most 60), u_network/mac_array/lane[7].product_value[14]$_DFF_P_/CLK; 4 of 8006 pins over
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL puw_engine (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+In release mode ``record`` compares the figures with ``runs/signoff.csv``
+(written by run clean-4) and passed, and ``lock`` passed. The one failure is
+the clock slew of run clean-4 (``signoff/pending``, ``puw_engine:clocks``),
+whose row came after the commit that this run used; a release allows no open
+item, so the row would not change the verdict.
 
 Main figures against the targets (run clean-4 unless named):
 

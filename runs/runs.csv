@@ -38,3 +38,4 @@ grid-2,2026-12-21,903b7a8,28,make signoff of 3c1bbfd stopped in detailed route (
 clean-3,2026-12-21,903b7a8,28,make signoff of 89cc6f0 from a fresh clone (SIGNOFF FAIL: clock slew at TT; ir passes at VDD 2.30%),12.2,,4.1,0,0,10415,clean-3.rst
 ir-sweep-2,2026-12-21,903b7a8,28,bump offset sweep on the routed database of clean-3 (worst 45 40 VSS first: VDD 16.47 mV),,,,,,,clean-3.rst
 clean-4,2026-12-21,903b7a8,28,ECO stage onward on the build of clean-3 with the clock leaf step (SIGNOFF FAIL: clock slew at TT 65.6 ps on one leaf),4.2,,4.1,0,0,10415,clean-3.rst
+release-1.0,2026-12-21,903b7a8,28,signoff run --release on the build of clean-4 (SIGNOFF FAIL: clock slew at TT; release not made),4.2,,4.1,0,0,10415,release-1.0.rst

@@ -36,7 +36,7 @@ Figures name the run that made them. Runs are recorded in `runs/` (table `runs/r
 | scan shift through every chain | 16 chains, none changing clock | SCAN PASS: 16 chains, flush and 528 random bits intact, on the final netlist | clean-4 |
 | four-state reset check | no unknown control output | pass | clean-4 |
 | cells | ceiling 100,000 | 80,628 placed | clean-4 |
-| CI (`make test` on a clean clone, empty HOME) | about 20 minutes | pass in 991 s (commit b2d38b0) and 1,353 s (commit 45f584a), each beside a flow run | CI replicas |
+| CI (`make test` on a clean clone, empty HOME) | about 20 minutes | pass in 991 s (commit b2d38b0), 1,353 s (commit 45f584a) and 806 s (commit 6b81b3e), each beside other runs | CI replicas |
 
 ## What is open
 
