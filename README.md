@@ -6,7 +6,7 @@ Bhiwandi-PUW is a neural pileup-weighting engine for a Level-1 trigger correlato
 
 *The frozen RTL routed by a clean `make signoff` of commit 89cc6f0, from the GDS of run clean-3, M2 to M5 only: M6 and M7 carry wide supply straps over most of the core and would hide the rest.*
 
-**Status: not signed off (SIGNOFF FAIL on clock slew).** The RTL is frozen at commit 903b7a8 with `LANES` = 28. At the worst bump offset the old grid missed the IR limit (VDD 3.02%, run clean-2). The grid changed for it (runs ir-grid-1 and grid-2), and `make signoff` on a fresh clone of commit 89cc6f0, with an empty build folder and twelve threads, ran the flow in 1 h 28 min (run clean-3): sign-off's `ir` now passes at the worst offset, VDD 2.30% and VSS 1.19%, and the sweep on that routed database finds no worse offset (run ir-sweep-2). But one leaf net of the MAC array now has 65.7 ps of clock slew at TT against 60 ps, because M7 in the core carries supply straps and that leaf routes 44 um on M4 to M6, and our skew check read 90.8 ps at SS. An ECO step brought the skew to 73.7 ps and left the slew at 65.6 ps (run clean-4, commit ec5256b in the same build): SIGNOFF FAIL with 27 checks passing and `clocks` failing on 4 of 8,006 clock pins. The slew is listed in `signoff/pending`; its fix (the far pins on a nearer leaf, or a larger leaf buffer, with an incremental route) is not made yet. Release 1.0 has not been made: `signoff run --release` on the build of clean-4 is recorded in `runs/release-1.0.rst`.
+**Status: not signed off (SIGNOFF FAIL on clock slew), figures from commit ec5256b (run clean-4, on the routed database of commit 89cc6f0 from run clean-3).** The RTL is frozen at commit 903b7a8 with `LANES` = 28. At the worst bump offset the old grid missed the IR limit (VDD 3.02%, run clean-2). The grid changed for it (runs ir-grid-1 and grid-2), and `make signoff` on a fresh clone of commit 89cc6f0, with an empty build folder and twelve threads, ran the flow in 1 h 28 min (run clean-3): sign-off's `ir` now passes at the worst offset, VDD 2.30% and VSS 1.19%, and the sweep on that routed database finds no worse offset (run ir-sweep-2). But one leaf net of the MAC array now has 65.7 ps of clock slew at TT against 60 ps, because M7 in the core carries supply straps and that leaf routes 44 um on M4 to M6, and our skew check read 90.8 ps at SS. An ECO step brought the skew to 73.7 ps and left the slew at 65.6 ps (run clean-4, commit ec5256b in the same build): SIGNOFF FAIL with 27 checks passing and `clocks` failing on 4 of 8,006 clock pins. The slew is listed in `signoff/pending`; its fix (the far pins on a nearer leaf, or a larger leaf buffer, with an incremental route) is not made yet. Release 1.0 has not been made: `signoff run --release` on the build of clean-4 is recorded in `runs/release-1.0.rst`.
 
 ## Targets and results
 
@@ -37,6 +37,13 @@ Figures name the run that made them. Runs are recorded in `runs/` (table `runs/r
 | four-state reset check | no unknown control output | pass | clean-4 |
 | cells | ceiling 100,000 | 80,628 placed | clean-4 |
 | CI (`make test` on a clean clone, empty HOME) | about 20 minutes | pass in 991 s (commit b2d38b0), 1,353 s (commit 45f584a) and 806 s (commit 6b81b3e), each beside other runs | CI replicas |
+
+## What is closed
+
+- **IR drop at the worst bump offset:** sign-off `ir` passes, VDD 2.30% and VSS 1.19% at (45, 40) um with VSS first (run clean-3), the worst offset of the sweep on that routed database (run ir-sweep-2).
+- **Routing, LVS, DRC, electrical, timing:** pass with the new grid; setup +4.2 ps, hold +4.1 ps (run clean-4).
+- **Own skew check:** within 80 ps at SS, TT and FF after the ECO's clock leaf step (run clean-4).
+- **Views, virus stimulus, IR maps, scan shift, four-state check, CI:** built or passing (runs clean-4, clean-3; CI replica of commit 6b81b3e).
 
 ## What is open
 
