@@ -2,7 +2,8 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+source [file join [file dirname [info script]] eco_procs.tcl]
+read_db $::env(RESULTS_DIR)/5_4_leaves.odb
 set ::clock_tree_built 1
 read_sdc $::env(PUW_FLOW_SDC)
 source $::env(LAYER_PARASITICS_FILE)
@@ -66,16 +67,6 @@ proc flavour_master {inst direction} {
     return NULL
   }
   return [[ord::get_db] findMaster $other]
-}
-
-# True for a standard cell that drives a clock net
-proc drives_clock {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      return 1
-    }
-  }
-  return 0
 }
 
 # Threshold voltage recovery
