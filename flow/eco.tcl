@@ -296,8 +296,12 @@ report_corners "after macro clock swaps"
 #   faster flavour.
 # - Then, up to eight times, the leaf buffer of the latest register pin moves
 #   to the faster flavour and that of the earliest to the slower one. A move
-#   that leaves setup or hold negative at either corner, or does not narrow
-#   the spread, is undone and ends the loop.
+#   that takes worst setup or hold below zero, or lower than it was when it
+#   was already below zero, or does not narrow the spread, is undone and ends
+#   the loop. Hold misses are mended after this step, so one that comes in
+#   from the leaf split must not stop it: on the build of run clean-4 after
+#   the split, hold at FF was -1.8 ps here, and a rule that wanted both
+#   non-negative undid the first move and left the spread at 84.6 ps.
 set leaf_slew_ps 75.0
 proc leaf_buffer {pin} {
   set iterm [sta::sta_to_db_pin $pin]
@@ -317,8 +321,14 @@ proc clock_spread {pins} {
   }
   return [list $early $late]
 }
-proc timing_met {} {
-  return [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0}]
+# Worst setup and hold, each floored at zero: a move may not take either
+# below this reference, nor lower one that is already below zero
+proc timing_floor {} {
+  return [list [expr {min(0.0, [sta::worst_slack -max])}] [expr {min(0.0, [sta::worst_slack -min])}]]
+}
+proc timing_kept {floor} {
+  lassign $floor setup hold
+  return [expr {[sta::worst_slack -max] >= $setup && [sta::worst_slack -min] >= $hold}]
 }
 set leaf_worst [dict create]
 foreach pin $register_pins {
@@ -356,6 +366,7 @@ for {set round 0} {$round < 8} {incr round} {
   set spread [expr {[lindex $late 0] - [lindex $early 0]}]
   puts [format "ECO clock spread: %.1f ps, earliest %.1f ps at %s, latest %.1f ps at %s" $spread \
     [lindex $early 0] [get_full_name [lindex $early 1]] [lindex $late 0] [get_full_name [lindex $late 1]]]
+  set floor [timing_floor]
   set moves {}
   foreach {end direction} [list $late faster $early slower] {
     set buffer [leaf_buffer [lindex $end 1]]
@@ -365,7 +376,7 @@ for {set round 0} {$round < 8} {incr round} {
   }
   if {[llength $moves] == 0} break
   lassign [clock_spread $clock_pins] new_early new_late
-  if {![timing_met] || [lindex $new_late 0] - [lindex $new_early 0] >= $spread} {
+  if {![timing_kept $floor] || [lindex $new_late 0] - [lindex $new_early 0] >= $spread} {
     foreach move $moves { [lindex $move 0] swapMaster [lindex $move 1] }
     puts "ECO clock spread: last move undone"
     break
@@ -376,30 +387,97 @@ puts "ECO clock spread: $balance_swaps leaf buffers moved"
 report_corners "after clock leaves"
 
 # Hold by threshold voltage
-# A cell whose output misses hold and has setup slack to spare moves to the
-# next slower flavour (SLVT to LVT, LVT to RVT).
-for {set round 0} {$round < 3 && [sta::worst_slack_cmd min] < 0} {incr round} {
-  set swapped 0
+# A cell whose output has less hold slack than the margin, and setup slack
+# to spare there, moves to the next slower flavour (SLVT to LVT, LVT to RVT).
+# After swaps, this session's timing differed from the timing with the
+# extraction read again (on the split's build of run clean-4, hold at FF
+# read non-negative before and -1.3 ps after), so the extraction is read
+# again before the moves are judged.
+# After each round, a moved cell that has left any of its signal pins under
+# the setup margin goes back and is not moved again: a slower flip-flop also
+# needs more setup time at its D pin, and on the split's build of run clean-4
+# one flop that qualified by its output took setup at its own D pin to
+# -3.1 ps. The hold margin covers the small differences between this
+# session's timing and sign-off's; without it that build ended at +0.4 ps.
+set hold_margin_ps 3.0
+set hold_kept [dict create]
+proc setup_short {inst limit_ps} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ni {SIGNAL RESET}} continue
+    set setup [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+    if {[string is double -strict $setup] && $setup < $limit_ps} {
+      return 1
+    }
+  }
+  return 0
+}
+for {set round 0} {$round < 3 && [sta::worst_slack -min] < $hold_margin_ps} {incr round} {
+  set moves {}
   foreach inst [standard_cells $block] {
     set master [flavour_master $inst slower]
-    if {$master eq "NULL" || [drives_clock $inst]} continue
+    if {$master eq "NULL" || [drives_clock $inst] || [dict exists $hold_kept [$inst getName]]} continue
     set miss 0
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
       set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       set hold [get_property $pin slack_min]
       set setup [get_property $pin slack_max]
-      if {[string is double -strict $hold] && $hold < 0 && [string is double -strict $setup] && $setup > $vt_floor_ps} {
+      if {[string is double -strict $hold] && $hold < $hold_margin_ps && [string is double -strict $setup] && $setup > $vt_floor_ps} {
         set miss 1
       }
     }
     if {$miss} {
+      lappend moves [list $inst [$inst getMaster]]
       $inst swapMaster $master
-      incr swapped
     }
   }
-  puts "ECO hold: $swapped cells moved to a slower flavour"
-  if {$swapped == 0} break
+  annotate $spef
+  set back 0
+  foreach move $moves {
+    lassign $move inst previous
+    if {[setup_short $inst $setup_margin_ps]} {
+      $inst swapMaster $previous
+      dict set hold_kept [$inst getName] 1
+      incr back
+      puts "ECO hold: [$inst getName] back to [$previous getName] for setup"
+    }
+  }
+  if {$back > 0} {
+    annotate $spef
+  }
+  puts "ECO hold: [llength $moves] cells moved to a slower flavour, $back of them back"
+  if {[llength $moves] == $back} break
+}
+
+# Hold by launching clock
+# A hold miss left after the swaps gets the leaf buffer that clocks its
+# launching flip-flop in the slower flavour, which launches later. The move
+# is kept only if worst hold improves and worst setup stays at or above
+# min(0, its value before); up to four times. On the split's build of run
+# clean-4 the last miss was a scan path from a lane-7 product register of
+# lane_clk[0], whose own D pin had too little setup to swap the flop, to a
+# carry register clocked 45 ps later at FF.
+for {set round 0} {$round < 4 && [sta::worst_slack -min] < 0} {incr round} {
+  set worst [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
+  set start [get_property $worst startpoint]
+  if {[sta::object_type $start] ne "Pin"} break
+  set launch [sta::sta_to_db_inst [get_cells -of_objects $start]]
+  if {[$launch findITerm CLK] eq "NULL"} break
+  set buffer [leaf_buffer [get_pins [$launch getName]/CLK]]
+  if {$buffer eq "NULL" || [flavour_master $buffer slower] eq "NULL"} break
+  set hold [sta::worst_slack -min]
+  set floor [timing_floor]
+  set previous [$buffer getMaster]
+  $buffer swapMaster [flavour_master $buffer slower]
+  annotate $spef
+  if {![timing_kept $floor] || [sta::worst_slack -min] <= $hold} {
+    $buffer swapMaster $previous
+    annotate $spef
+    puts "ECO hold: [$buffer getName] slower did not help, undone"
+    break
+  }
+  puts [format "ECO hold: %s to %s, worst hold %.1f to %.1f ps" [$buffer getName] \
+    [[$buffer getMaster] getName] $hold [sta::worst_slack -min]]
 }
 
 # The wires are unchanged, so the extraction still holds: annotate it again
