@@ -40,7 +40,8 @@ PLACE_INPUTS = $(addprefix $(ROOT)/flow/,pins.tcl scan_stitch.tcl)
 CTS_INPUTS = $(addprefix $(ROOT)/flow/,cts_pre.tcl cts_post.tcl) $(SDC)
 GRT_INPUTS = $(addprefix $(ROOT)/flow/,route_pre.tcl route_layers.tcl)
 ROUTE_INPUTS =
-ECO_INPUTS = $(addprefix $(ROOT)/flow/,eco_extract.tcl eco_leaves.tcl eco_procs.tcl route_layers.tcl eco.tcl)
+LEAVES_INPUTS = $(addprefix $(ROOT)/flow/,eco_extract.tcl eco_leaves.tcl eco_procs.tcl route_layers.tcl)
+ECO_INPUTS = $(addprefix $(ROOT)/flow/,eco_extract.tcl eco_procs.tcl eco.tcl)
 FINAL_INPUTS = $(ROOT)/flow/final_post.tcl
 
 # Synthesis reads only the clock period from the SDC, and that is set in
@@ -49,15 +50,16 @@ FINAL_INPUTS = $(ROOT)/flow/final_post.tcl
 COPY_SDC = cp $(CONSTRAINTS)/flow.sdc $(RESULTS)/1_synth.sdc
 
 # The ECO runs on the router's database and writes 5_route.odb again, which
-# the finishing steps read. It takes four sessions: extraction of the routed
-# database (flow/eco_extract.tcl, which writes only the SPEF), the split of
-# clock leaves with an incremental route (flow/eco_leaves.tcl), extraction of
-# its result, and the swaps (flow/eco.tcl).
+# the finishing steps read. It takes two stages of two sessions each, so that
+# a change to the swaps does not route the leaves again: extraction of the
+# routed database (flow/eco_extract.tcl, which writes only the SPEF) and the
+# split of clock leaves with an incremental route (flow/eco_leaves.tcl); then
+# extraction of that result and the swaps (flow/eco.tcl).
 ECO_EXTRACT = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl
-ECO_PREPARE = $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_route_extract \
-		PUW_EXTRACT_DB=5_3_fillcell.odb PUW_EXTRACT_SPEF=5_4_route.spef && \
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_leaves.tcl RUN_LOG_NAME_STEM=5_4_leaves && \
-	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_eco_extract \
+LEAVES_PREPARE = $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_route_extract \
+		PUW_EXTRACT_DB=5_3_fillcell.odb PUW_EXTRACT_SPEF=5_4_route.spef
+LEAVES_RUN = run RUN_SCRIPT=$(ROOT)/flow/eco_leaves.tcl RUN_LOG_NAME_STEM=5_4_leaves
+ECO_PREPARE = $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_eco_extract \
 		PUW_EXTRACT_DB=5_4_leaves.odb PUW_EXTRACT_SPEF=5_4_eco.spef
 ECO_RUN = run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
@@ -91,7 +93,8 @@ $(eval $(call stage,legalize,place,,do-3_4_place_resized do-3_5_place_dp do-3_pl
 $(eval $(call stage,cts,legalize,$(CTS_INPUTS),do-cts,4_cts.odb,cts.odb))
 $(eval $(call stage,grt,cts,$(GRT_INPUTS),do-5_1_grt,5_1_grt.odb,grt.odb))
 $(eval $(call stage,route,grt,$(ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,route.odb))
-$(eval $(call stage,eco,route,$(ECO_INPUTS),$(ECO_RUN),5_4_eco.odb,eco.odb,$(ECO_PREPARE)))
+$(eval $(call stage,leaves,route,$(LEAVES_INPUTS),$(LEAVES_RUN),5_4_leaves.odb,leaves.odb,$(LEAVES_PREPARE)))
+$(eval $(call stage,eco,leaves,$(ECO_INPUTS),$(ECO_RUN),5_4_eco.odb,eco.odb,$(ECO_PREPARE)))
 $(eval $(call stage,final,eco,$(FINAL_INPUTS),do-finish do-gds,6_final.odb,final.odb))
 
 .PHONY: clean-stamps
