@@ -449,35 +449,110 @@ for {set round 0} {$round < 3 && [sta::worst_slack -min] < $hold_margin_ps} {inc
   if {[llength $moves] == $back} break
 }
 
-# Hold by launching clock
-# A hold miss left after the swaps gets the leaf buffer that clocks its
-# launching flip-flop in the slower flavour, which launches later. The move
-# is kept only if worst hold improves and worst setup stays at or above
-# min(0, its value before); up to four times. On the split's build of run
-# clean-4 the last miss was a scan path from a lane-7 product register of
-# lane_clk[0], whose own D pin had too little setup to swap the flop, to a
-# carry register clocked 45 ps later at FF.
-for {set round 0} {$round < 4 && [sta::worst_slack -min] < 0} {incr round} {
+# Hold by clock leaf or launching flip-flop
+# A hold miss left after the swaps gets, in this order, the first of these
+# moves that helps: the leaf buffer that clocks its launching flip-flop in
+# the slower flavour, which launches later; the leaf buffer that clocks its
+# capturing flip-flop in the faster flavour, which captures earlier; or the
+# launching flip-flop itself in the slower flavour, with the paths into its
+# own input pins then sped up by the setup swaps above until they are back
+# over the setup margin. A move is kept only if worst hold improves and worst
+# setup stays at or above min(0, its value before), each judged on the
+# extraction read again; up to six moves, while hold is under the margin.
+# On the split's build of run clean-4 the last miss (-1.3 ps at FF) was a
+# scan path from a lane-7 product register of lane_clk[0], whose own D pin
+# had too little setup to swap the flop alone, to a carry register of
+# clk_regs clocked 45 ps later; the launching leaf in the slower flavour did
+# not help there.
+proc leaf_of {pin} {
+  if {[sta::object_type $pin] ne "Pin"} { return NULL }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[$inst findITerm CLK] eq "NULL"} { return NULL }
+  return [leaf_buffer [get_pins [$inst getName]/CLK]]
+}
+proc flop_of {pin} {
+  if {[sta::object_type $pin] ne "Pin"} { return NULL }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[$inst findITerm CLK] eq "NULL"} { return NULL }
+  return $inst
+}
+# The cell with the largest stage delay on the worst slow-corner path to
+# pin that has a faster flavour and drives no clock, or NULL
+proc slowest_stage {pin} {
+  set path [lindex [find_timing_paths -to $pin -path_delay max -corner slow -group_path_count 1] 0]
+  if {$path eq ""} { return [list NULL ""] }
+  set best NULL
+  set best_delay -1.0
+  set previous ""
+  foreach point [get_property $path points] {
+    set point_pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $point_pin direction] eq "output"} {
+      set cells [get_cells -quiet -of_objects $point_pin]
+      set inst [expr {[llength $cells] == 1 ? [sta::sta_to_db_inst $cells] : "NULL"}]
+      set delay [expr {$arrival - $previous}]
+      if {$inst ne "NULL" && $delay > $best_delay && [flavour_master $inst faster] ne "NULL" && ![drives_clock $inst]} {
+        set best $inst
+        set best_delay $delay
+      }
+    }
+    set previous $arrival
+  }
+  return [list $best [get_property $path slack]]
+}
+# Swaps that bring the setup slack of every signal input pin of inst up to
+# limit_ps, as a list of {cell, master before} to undo them
+proc speed_inputs {inst limit_ps} {
+  set swaps {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ni {SIGNAL RESET}} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    for {set step 0} {$step < 30} {incr step} {
+      lassign [slowest_stage $pin] cell slack
+      if {$slack eq "" || $slack >= $limit_ps || $cell eq "NULL"} break
+      lappend swaps [list $cell [$cell getMaster]]
+      $cell swapMaster [flavour_master $cell faster]
+    }
+  }
+  return $swaps
+}
+# One hold move on a leaf buffer (direction faster or slower) or on a
+# launching flip-flop (direction flop); 1 if kept
+proc try_hold_move {inst direction} {
+  global spef setup_margin_ps
+  if {$inst eq "NULL"} { return 0 }
+  set target [expr {$direction eq "flop" ? "slower" : $direction}]
+  if {[flavour_master $inst $target] eq "NULL"} { return 0 }
+  set hold [sta::worst_slack -min]
+  set setup [sta::worst_slack -max]
+  set floor [timing_floor]
+  set swaps [list [list $inst [$inst getMaster]]]
+  $inst swapMaster [flavour_master $inst $target]
+  if {$direction eq "flop"} {
+    lappend swaps {*}[speed_inputs $inst [expr {$setup_margin_ps + 1.0}]]
+  }
+  annotate $spef
+  set kept [expr {[timing_kept $floor] && [sta::worst_slack -min] > $hold}]
+  if {$kept && $direction eq "flop" && [setup_short $inst $setup_margin_ps]} {
+    set kept 0
+  }
+  puts [format "ECO hold: %s %s (%d cells): setup %.1f to %.1f ps, hold %.1f to %.1f ps%s" [$inst getName] \
+    $direction [llength $swaps] $setup [sta::worst_slack -max] $hold [sta::worst_slack -min] \
+    [expr {$kept ? "" : ", undone"}]]
+  if {!$kept} {
+    foreach swap [lreverse $swaps] {
+      [lindex $swap 0] swapMaster [lindex $swap 1]
+    }
+    annotate $spef
+  }
+  return $kept
+}
+for {set round 0} {$round < 6 && [sta::worst_slack -min] < $hold_margin_ps} {incr round} {
   set worst [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
   set start [get_property $worst startpoint]
-  if {[sta::object_type $start] ne "Pin"} break
-  set launch [sta::sta_to_db_inst [get_cells -of_objects $start]]
-  if {[$launch findITerm CLK] eq "NULL"} break
-  set buffer [leaf_buffer [get_pins [$launch getName]/CLK]]
-  if {$buffer eq "NULL" || [flavour_master $buffer slower] eq "NULL"} break
-  set hold [sta::worst_slack -min]
-  set floor [timing_floor]
-  set previous [$buffer getMaster]
-  $buffer swapMaster [flavour_master $buffer slower]
-  annotate $spef
-  if {![timing_kept $floor] || [sta::worst_slack -min] <= $hold} {
-    $buffer swapMaster $previous
-    annotate $spef
-    puts "ECO hold: [$buffer getName] slower did not help, undone"
-    break
-  }
-  puts [format "ECO hold: %s to %s, worst hold %.1f to %.1f ps" [$buffer getName] \
-    [[$buffer getMaster] getName] $hold [sta::worst_slack -min]]
+  if {![try_hold_move [leaf_of $start] slower] &&
+      ![try_hold_move [leaf_of [get_property $worst endpoint]] faster] &&
+      ![try_hold_move [flop_of $start] flop]} break
 }
 
 # The wires are unchanged, so the extraction still holds: annotate it again
