@@ -140,23 +140,13 @@ report_corners "after Vt recovery"
 # moves to that flavour, and timing is updated. An endpoint whose path has no
 # such cell left is reported and left. The margin covers the small
 # differences between this session's timing and sign-off's.
-set setup_margin_ps 3.0
-set setup_swaps 0
-set setup_stuck {}
-for {set round 0} {$round < 400} {incr round} {
-  set worst ""
-  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin_ps -group_path_count 50 -sort_by_slack] {
-    set endpoint [get_full_name [get_property $path_end endpoint]]
-    if {$endpoint ni $setup_stuck} {
-      set worst $path_end
-      break
-    }
-  }
-  if {$worst eq ""} break
-  set best ""
+# The cell with the largest stage delay on a path that has a faster
+# flavour and drives no clock, or NULL
+proc slowest_cell {path} {
+  set best NULL
   set best_delay -1.0
   set previous ""
-  foreach point [get_property $worst points] {
+  foreach point [get_property $path points] {
     set pin [get_property $point pin]
     set arrival [get_property $point arrival]
     if {$previous ne "" && [get_property $pin direction] eq "output"} {
@@ -170,7 +160,23 @@ for {set round 0} {$round < 400} {incr round} {
     }
     set previous $arrival
   }
-  if {$best eq ""} {
+  return $best
+}
+set setup_margin_ps 3.0
+set setup_swaps 0
+set setup_stuck {}
+for {set round 0} {$round < 400} {incr round} {
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin_ps -group_path_count 50 -sort_by_slack] {
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    if {$endpoint ni $setup_stuck} {
+      set worst $path_end
+      break
+    }
+  }
+  if {$worst eq ""} break
+  set best [slowest_cell $worst]
+  if {$best eq "NULL"} {
     set endpoint [get_full_name [get_property $worst endpoint]]
     puts [format "ECO setup: no faster flavour left on the path to %s (%.1f ps)" $endpoint [get_property $worst slack]]
     lappend setup_stuck $endpoint
@@ -476,29 +482,12 @@ proc flop_of {pin} {
   if {[$inst findITerm CLK] eq "NULL"} { return NULL }
   return $inst
 }
-# The cell with the largest stage delay on the worst slow-corner path to
-# pin that has a faster flavour and drives no clock, or NULL
+# The slowest stage on the worst slow-corner path to pin (see slowest_cell)
+# and that path's slack, or NULL and an empty slack
 proc slowest_stage {pin} {
   set path [lindex [find_timing_paths -to $pin -path_delay max -corner slow -group_path_count 1] 0]
   if {$path eq ""} { return [list NULL ""] }
-  set best NULL
-  set best_delay -1.0
-  set previous ""
-  foreach point [get_property $path points] {
-    set point_pin [get_property $point pin]
-    set arrival [get_property $point arrival]
-    if {$previous ne "" && [get_property $point_pin direction] eq "output"} {
-      set cells [get_cells -quiet -of_objects $point_pin]
-      set inst [expr {[llength $cells] == 1 ? [sta::sta_to_db_inst $cells] : "NULL"}]
-      set delay [expr {$arrival - $previous}]
-      if {$inst ne "NULL" && $delay > $best_delay && [flavour_master $inst faster] ne "NULL" && ![drives_clock $inst]} {
-        set best $inst
-        set best_delay $delay
-      }
-    }
-    set previous $arrival
-  }
-  return [list $best [get_property $path slack]]
+  return [list [slowest_cell $path] [get_property $path slack]]
 }
 # Swaps that bring the setup slack of every signal input pin of inst up to
 # limit_ps, as a list of {cell, master before} to undo them
