@@ -6,7 +6,7 @@ Bhiwandi-PUW is a neural pileup-weighting engine for a Level-1 trigger correlato
 
 *The frozen RTL routed by a clean `make signoff` of commit 89cc6f0, from the GDS of run clean-3, M2 to M5 only: M6 and M7 carry wide supply straps over most of the core and would hide the rest.*
 
-**Status: not signed off (SIGNOFF FAIL on clock slew), figures from commit ec5256b (run clean-4, on the routed database of commit 89cc6f0 from run clean-3).** The RTL is frozen at commit 903b7a8 with `LANES` = 28. At the worst bump offset the old grid missed the IR limit (VDD 3.02%, run clean-2). The grid changed for it (runs ir-grid-1 and grid-2), and `make signoff` on a fresh clone of commit 89cc6f0, with an empty build folder and twelve threads, ran the flow in 1 h 28 min (run clean-3): sign-off's `ir` now passes at the worst offset, VDD 2.30% and VSS 1.19%, and the sweep on that routed database finds no worse offset (run ir-sweep-2). But one leaf net of the MAC array now has 65.7 ps of clock slew at TT against 60 ps, because M7 in the core carries supply straps and that leaf routes 44 um on M4 to M6, and our skew check read 90.8 ps at SS. An ECO step brought the skew to 73.7 ps and left the slew at 65.6 ps (run clean-4, commit ec5256b in the same build): SIGNOFF FAIL with 27 checks passing and `clocks` failing on 4 of 8,006 clock pins. The slew is listed in `signoff/pending`; its fix (the far pins on a nearer leaf, or a larger leaf buffer, with an incremental route) is not made yet. Release 1.0 has not been made: `signoff run --release` on the build of clean-4 is recorded in `runs/release-1.0.rst`.
+**Status: not signed off (SIGNOFF FAIL on clock slew), figures from commit ec5256b (run clean-4, on the routed database of commit 89cc6f0 from run clean-3).** The RTL is frozen at commit 903b7a8 with `LANES` = 28. At the worst bump offset the old grid missed the IR limit (VDD 3.02%, run clean-2). The grid changed for it (runs ir-grid-1 and grid-2), and `make signoff` on a fresh clone of commit 89cc6f0, with an empty build folder and twelve threads, ran the flow in 1 h 28 min (run clean-3): sign-off's `ir` now passes at the worst offset, VDD 2.30% and VSS 1.19%, and the sweep on that routed database finds no worse offset (run ir-sweep-2). But one leaf net of the MAC array now has 65.7 ps of clock slew at TT against 60 ps, because M7 in the core carries supply straps and that leaf routes 44 um on M4 to M6, and our skew check read 90.8 ps at SS. An ECO step brought the skew to 73.7 ps and left the slew at 65.6 ps (run clean-4, commit ec5256b in the same build): SIGNOFF FAIL with 27 checks passing and `clocks` failing on 4 of 8,006 clock pins. The ECO stage now splits that leaf at its widest pin gap and routes it again incrementally: on a copy of the clean-4 database, sign-off `clocks` read 45.7 ps of clock slew at TT and passed (run leaves-1, see `runs/clean-6.rst`), so the pending row went. A clean `make signoff` with the split (run clean-6, commit f9e4304) routed with the same router passes as clean-3 but ran 2 to 3 times slower on this machine and was stopped in the ECO stage's hold step (FF hold -1.3 ps left there), with no verdict. Release 1.0 has not been made: `signoff run --release` on the build of clean-4 is recorded in `runs/release-1.0.rst`.
 
 ## Targets and results
 
@@ -47,8 +47,9 @@ Figures name the run that made them. Runs are recorded in `runs/` (table `runs/r
 
 ## What is open
 
-- **Clock slew at TT.** With the grid that closed IR, M7 in the core carries supply straps with no track between them, and one leaf net of the MAC array (`clknet_leaf_8` of `lane_clk[0]`, 16 pins over 52 x 22 um) routes 44 um on M4 to M6: 65.6 ps at TT against 60 ps on 4 pins (runs clean-3 and clean-4). A faster leaf-buffer flavour moved it by 0.1 ps. Its far pins need a nearer leaf, or the leaf a larger buffer, with an incremental route, which is not done yet. It stands in `signoff/pending`, and the block is not signed off.
-- **Release 1.0.** Not made: `signoff run --release` on the build of clean-4 fails on the clock slew (`runs/release-1.0.rst`).
+- **Clock slew at TT, and hold after the split.** The leaf split brings the slew to 45.7 ps at TT with sign-off `clocks` passing (run leaves-1, on the clean-4 database), but its reroute leaves setup at -11.1 ps (SS) and hold at -1.8 ps (FF) before the swaps; the swaps close setup (+5.9 ps) and leave hold at -1.3 ps at FF on one scan path from a lane-7 product register to a carry register clocked 45 ps later (runs leaves-1 and clean-6). The ECO's hold moves on clock leaves and on the launching flip-flop (commit f9e4304) had not finished when run clean-6 was stopped, so the block is not signed off with the split.
+- **Release 1.0.** Not made: `signoff run --release` on the build of clean-4 fails on the clock slew (`runs/release-1.0.rst`), and run clean-6 has no verdict.
+- **Flow time.** Run clean-6 took 3 h 16 min to the routed database on this machine (15 cores at 2.0 GHz) against 1 h 18 min for the same stages and router passes in clean-3, and the split's incremental route took 80 minutes, so `make signoff` here is over the 4.5-hour goal.
 - **M9 width in the earlier runs.** Until commit 06d3715, M9 straps were 3 um wide, over the 2 um maximum of the kit's rule M9.W.5; the DRC check as coded only flags shapes over 4 um, so runs clean-1 and clean-2 passed it. The grid now keeps M9 at 2 um (run ir-grid-1).
 - **IR margin.** At the worst offset the block alone takes 2.30% of the 2.4% (sign-off) and 2.35% by our study; at 1.25 times virus power that is about 2.88% of the die's 3% budget on VDD (integration notes). The sweep's steps are 10 um, then 5 um round the three worst cases; offsets in between were solved only near (45, 40) um (run ir-grid-1).
 - **Skew target.** Skew meets the 80 ps limit but not the plan's 50 ps design target after three attempts (cluster diameter 40 um in whole-1, 20 um in closure-2, far sinks moved in closure-3 and clean-1), nor after the ECO's macro clock and clock leaf steps (73.7 ps at SS in clean-4); see `signoff/pending`.
