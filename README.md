@@ -18,10 +18,10 @@ Figures name the run that made them. Runs are recorded in `runs/` (table `runs/r
 | routed timing, every mode and corner | >= 0 | setup +4.2 ps (func and mbist at SS), hold +4.1 ps (every mode at FF) | clean-4 |
 | static IR drop at virus power, worst bump offset | <= 2.4% per rail | pass: VDD 2.30% (16.1 mV at bank 4), VSS 1.19% (8.35 mV) at offset (45, 40) um with VSS first, the worst of the sweep on the routed database (our study 2.35%); the old grid read 3.02% there | clean-3, ir-sweep-2, clean-2 |
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each port | pass (electrical 19 of 19); worst slew 0.300 ns at SS and 0.258 ns at FF against 0.32 ns; fanout held to 32 by the flow's constraints, not read after routing; every scan port buffered (floorplan check) | clean-4, CI replica of commit 45f584a |
-| clock slew at TT | <= 60 ps | fail: 65.6 ps on 4 pins of one leaf net of the MAC array (16 pins over 52 x 22 um); the next leaf 47.8 ps; 45.4 ps with the old grid (clean-1) | clean-4, clean-3 |
+| clock slew at TT | <= 60 ps | fail in the last whole sign-off: 65.6 ps on 4 pins of one leaf net of the MAC array (clean-4); with the ECO leaf split, 45.7 ps and sign-off `clocks` passing on a copy of that database (leaves-1), not yet through a whole sign-off | clean-4, leaves-1 |
 | core-domain clock skew, macro pins included, own check | <= 80 ps (plan 50 ps) | SS 73.7, TT 63.8, FF 59.4 ps on the routed database after the clock leaf step; 90.8 ps at SS before it; sign-off 62.1 ps | clean-4, clean-3 |
 | detailed routing | no violation | 0 violations after seven passes in 51 min on 12 threads (34.1 GB); with the first grid candidate's macro M6 the router stalled at 92 (grid-2) | clean-3, grid-2 |
-| flow from an empty build folder | under 4.5 h | 1 h 28 min (5,252 s) to the final database, then about 20 min for the whole sign-off beside the views and our checks | clean-3 |
+| flow from an empty build folder | under 4.5 h | 1 h 28 min (5,252 s) to the final database, then about 20 min for the whole sign-off (clean-3); on this session's slower machine 3 h 16 min to the routed database and 4 h 37 min with the leaf split, before the swaps (clean-6, stopped): over the goal here | clean-3, clean-6 |
 | routing, LVS, DRC | pass | pass (LVS traces metal and vias to cell pins, since the kit has no device deck) | clean-4 |
 | virus power | estimate | 119.2 mW at TT, 96.8 mW of it in the macros | clean-4 |
 | virus to workload cell power | >= 1.2 | 1.768 (28.6 mW against 16.2 mW) on the final netlist | clean-4 |
@@ -36,7 +36,7 @@ Figures name the run that made them. Runs are recorded in `runs/` (table `runs/r
 | scan shift through every chain | 16 chains, none changing clock | SCAN PASS: 16 chains, flush and 528 random bits intact, on the final netlist | clean-4 |
 | four-state reset check | no unknown control output | pass | clean-4 |
 | cells | ceiling 100,000 | 80,628 placed | clean-4 |
-| CI (`make test` on a clean clone, empty HOME) | about 20 minutes | pass in 991 s (commit b2d38b0), 1,353 s (commit 45f584a) and 806 s (commit 6b81b3e), each beside other runs | CI replicas |
+| CI (`make test` on a clean clone, empty HOME) | about 20 minutes | pass in 991 s (commit b2d38b0), 1,353 s (commit 45f584a), 806 s (commit 6b81b3e) and 1,696 s (commit 4c7f9ac), each beside other runs | CI replicas |
 
 ## What is closed
 
