@@ -537,11 +537,19 @@ proc try_hold_move {inst direction} {
   return $kept
 }
 for {set round 0} {$round < 6 && [sta::worst_slack -min] < $hold_margin_ps} {incr round} {
+  # Each move reads the extraction again, which frees the path ends found
+  # before it: the cells are taken from the path first (reading the endpoint
+  # of the old path end after an undone move crashed the session, run
+  # clean-6).
   set worst [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
   set start [get_property $worst startpoint]
-  if {![try_hold_move [leaf_of $start] slower] &&
-      ![try_hold_move [leaf_of [get_property $worst endpoint]] faster] &&
-      ![try_hold_move [flop_of $start] flop]} break
+  set end [get_property $worst endpoint]
+  set launch_leaf [leaf_of $start]
+  set capture_leaf [leaf_of $end]
+  set launch_flop [flop_of $start]
+  if {![try_hold_move $launch_leaf slower] &&
+      ![try_hold_move $capture_leaf faster] &&
+      ![try_hold_move $launch_flop flop]} break
 }
 
 # The wires are unchanged, so the extraction still holds: annotate it again
