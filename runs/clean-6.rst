@@ -1,4 +1,4 @@
-The leaf split from a clean checkout (run clean-6, not finished)
+The leaf split from a clean checkout (run clean-6, SIGNOFF PASS)
 ================================================================
 
 Run clean-6 is ``make signoff`` on a fresh clone of commit 4c7f9ac under
@@ -99,16 +99,69 @@ ECO stage, as far as it ran
     ECO hold: 1 cells moved to a slower flavour, 0 of them back
     ECO hold: clkbuf_leaf_7_u_network\/mac_array\/lane_clk\[0\] slower (1 cells): setup 5.9 to 5.9 ps, hold -1.3 to -1.7 ps, undone
 
-The next move, the capturing leaf of that path in the faster flavour, was
-being judged when the run was stopped.
+The session then ended with signal 11 in ``sta::Path::vertex``: after the
+undone move had read the extraction again, the loop read the endpoint of the
+path end found before it, which the new annotation had freed. It was not
+stopped by hand, as this record first said.
 
 Every line up to the first hold move matches the trial on the database of
 run clean-4 figure for figure. Each judged hold move reads the extraction
 again at three corners, which took several minutes a time on this machine.
 
+Resumed ECO stage and sign-off (commit d4fd9a2)
+-----------------------------------------------
+
+Commit d4fd9a2 takes the launching and capturing cells from the worst path
+before the first move. ``make signoff`` in the same clone and build folder,
+on 2026-12-22 from 14:35, reran only the stages whose inputs changed: the
+ECO (1,146 s) and final (590 s) stages, then the whole sign-off, the views
+and our own checks. The hold step's lines::
+
+    ECO hold: clkbuf_leaf_7_u_network\/mac_array\/lane_clk\[0\] slower (1 cells): setup 5.9 to 5.9 ps, hold -1.3 to -1.7 ps, undone
+    ECO hold: clkbuf_leaf_28_clk_regs faster (1 cells): setup 5.9 to 5.9 ps, hold -1.3 to 2.7 ps
+    ECO hold: clkbuf_leaf_7_u_network\/mac_array\/lane_clk\[0\] slower (1 cells): setup 5.9 to 5.9 ps, hold 2.7 to -1.7 ps, undone
+    ECO hold: u_network/mac_array/lane\[7\].product_value\[15\]$_DFF_P_ flop (3 cells): setup 5.9 to 5.9 ps, hold 2.7 to 3.1 ps
+    ECO after, slow: setup 5.9 ps (tns 0.0 ps), hold 7.9 ps (tns 0.0 ps)
+    ECO after, fast: setup 271.8 ps (tns 0.0 ps), hold 3.1 ps (tns 0.0 ps)
+    ECO Vt: 21850 SLVT of 80629 cells (27.10%)
+
+The whole sign-off (``signoff run signoff/puw_engine.toml -j 8 --record``)
+ended::
+
+    SIGNOFF PASS puw_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================  ==============================  =================
+figure                      clean-6 (d4fd9a2)               clean-4 (ec5256b)
+==========================  ==============================  =================
+setup slack (sign-off)      +5.9 ps                         +4.2 ps
+hold slack (sign-off)       +3.1 ps                         +4.1 ps
+clock slew at TT            45.7 ps                         65.6 ps (fail)
+sign-off clock skew         60.9 ps                         62.1 ps
+port skew                   35.6 ps
+routed skew, own script     73.4/63.8/59.4 ps SS/TT/FF      73.7/63.8/59.4 ps
+IR drop VDD / VSS           2.30% / 1.19%                   2.30% / 1.19%
+power                       119.2 mW                        119.2 mW
+SLVT share                  27.10%
+virus / workload power      28.63 / 16.19 mW, ratio 1.77
+==========================  ==============================  =================
+
+Our own checks (``build/checks.log``) passed: skew within 80 ps at every
+corner (over the plan's 50 ps target, which stays pending), SLVT share,
+power ratio, scan shift of all 16 chains, the four-state run and the IR
+maps (``runs/clean-6-ir-vdd.png``, ``runs/clean-6-ir-vss.png``). ``make
+views`` ended with status 0. The layout picture is
+``runs/clean-6-layout.png``.
+
+Stage times of the build, twelve threads: synthesis 465 s, floorplan 227,
+placement 898, legalization 371, clock tree 552, global route 961,
+detailed route 8,308, leaves 4,824, ECO 1,146, final 590; sign-off about
+1,300 s with eight jobs. The whole flow is over the 4.5-hour goal on this
+machine.
+
 Not run
 -------
 
-The rest of the ECO stage, the final stage, the whole sign-off, the views
-and our own checks on this build; so there is no SIGNOFF verdict for the
-leaf split from a clean checkout, and release 1.0 was not attempted.
+A CI replica of commit d4fd9a2 and of the record commits (they change only
+``flow/eco.tcl``, which CI does not run, and the records). A single
+uninterrupted ``make signoff`` of d4fd9a2: the stages before the ECO were
+built from commit f9e4304, whose stage inputs are the same.

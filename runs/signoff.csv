@@ -1,16 +1,16 @@
 name,figure,value
 puw_engine,bench_event_cycles,145
 puw_engine,bench_latency_cycles,54
-puw_engine,cell_area_um2,10414.7
+puw_engine,cell_area_um2,10414.9
 puw_engine,core_area_um2,26365.8
 puw_engine,die_area_um2,28112
 puw_engine,excepted_endpoints,3450
 puw_engine,exceptions,13
-puw_engine,hold_slack_ns,0.004113
+puw_engine,hold_slack_ns,0.00309
 puw_engine,max_delays_ns,10.998
 puw_engine,period_ns,0.998
-puw_engine,power_mw,119.163
-puw_engine,setup_slack_ns,0.004222
+puw_engine,power_mw,119.159
+puw_engine,setup_slack_ns,0.005943
 puw_engine,synth_cells,79757
 puw_engine,timed_endpoints,51168
-puw_engine,wire_length_um,469883
+puw_engine,wire_length_um,469787

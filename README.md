@@ -2,11 +2,11 @@
 
 Bhiwandi-PUW is a neural pileup-weighting engine for a Level-1 trigger correlator. For every neutral particle candidate it gathers the charged candidates in a cone around it, keeps the eight leading ones by pT, runs an INT8 dense network (40 inputs, 16 and 8 hidden units, one output) on their features and returns an 8-bit weight. One engine serves one detector region and keeps up with an event every 150 cycles of its 1.002 GHz clock. This repository takes the block `puw_engine` from SystemVerilog RTL to a routed layout in ASAP7 with OpenROAD-flow-scripts, with ten SRAM macros, and signs it off.
 
-![puw_engine routed, M2 to M5 only (M2 blue, M3 green, M4 yellow, M5 orange): eight banks in two rows in the west half, the queue at the west edge, the weight memory in the east, the keep-out north of the middle](runs/clean-3-layout.png)
+![puw_engine routed, M2 to M5 only (M2 blue, M3 green, M4 yellow, M5 orange): eight banks in two rows in the west half, the queue at the west edge, the weight memory in the east, the keep-out north of the middle](runs/clean-6-layout.png)
 
-*The frozen RTL routed by a clean `make signoff` of commit 89cc6f0, from the GDS of run clean-3, M2 to M5 only: M6 and M7 carry wide supply straps over most of the core and would hide the rest.*
+*The frozen RTL routed by a clean `make signoff` of commit f9e4304 (ECO stage of commit d4fd9a2), from the GDS of run clean-6, M2 to M5 only: M6 and M7 carry wide supply straps over most of the core and would hide the rest.*
 
-**Status: not signed off (SIGNOFF FAIL on clock slew), figures from commit ec5256b (run clean-4, on the routed database of commit 89cc6f0 from run clean-3).** The RTL is frozen at commit 903b7a8 with `LANES` = 28. At the worst bump offset the old grid missed the IR limit (VDD 3.02%, run clean-2). The grid changed for it (runs ir-grid-1 and grid-2), and `make signoff` on a fresh clone of commit 89cc6f0, with an empty build folder and twelve threads, ran the flow in 1 h 28 min (run clean-3): sign-off's `ir` now passes at the worst offset, VDD 2.30% and VSS 1.19%, and the sweep on that routed database finds no worse offset (run ir-sweep-2). But one leaf net of the MAC array now has 65.7 ps of clock slew at TT against 60 ps, because M7 in the core carries supply straps and that leaf routes 44 um on M4 to M6, and our skew check read 90.8 ps at SS. An ECO step brought the skew to 73.7 ps and left the slew at 65.6 ps (run clean-4, commit ec5256b in the same build): SIGNOFF FAIL with 27 checks passing and `clocks` failing on 4 of 8,006 clock pins. The ECO stage now splits that leaf at its widest pin gap and routes it again incrementally: on a copy of the clean-4 database, sign-off `clocks` read 45.7 ps of clock slew at TT and passed (run leaves-1, see `runs/clean-6.rst`), so the pending row went. A clean `make signoff` with the split (run clean-6, commit f9e4304) routed with the same router passes as clean-3 but ran 2 to 3 times slower on this machine and was stopped in the ECO stage's hold step (FF hold -1.3 ps left there), with no verdict. Release 1.0 has not been made: `signoff run --release` on the build of clean-4 is recorded in `runs/release-1.0.rst`.
+**Status: SIGNOFF PASS for puw_engine (run clean-6): `make signoff` from a fresh clone with an empty build folder and twelve threads for every flow stage, stages up to the leaf split from commit f9e4304, the ECO, final stage, whole sign-off, views and our own checks from commit d4fd9a2.** Sign-off: 28 checks passed, the rest not applicable; setup +5.9 ps, hold +3.1 ps, clock slew at TT 45.7 ps, sign-off skew 60.9 ps, port skew 35.6 ps, IR drop VDD 2.30% and VSS 1.19% at the worst bump offset, power 119.2 mW. Our own checks passed (scan shift, four-state, power ratio 1.77, SLVT 27.1%, skew within the 80 ps limit). Open: the plan's 50 ps skew design target (routed skew by our own script 73.4 ps at SS, 63.8 at TT, 59.4 at FF; listed in `signoff/pending`), and the flow time on this machine (over the 4.5-hour goal). The RTL is frozen at commit 903b7a8 with `LANES` = 28. Release 1.0: see `runs/release-1.0.rst`.
 
 ## Targets and results
 
@@ -14,7 +14,7 @@ Figures name the run that made them. Runs are recorded in `runs/` (table `runs/r
 
 | target | limit | result | run |
 |---|---|---|---|
-| whole sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, `clocks` failed (clock slew at TT on one leaf net); earlier SIGNOFF PASS with the old grid at the old bump offset (clean-1) | clean-4, clean-1 |
+| whole sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS: 28 passed, the rest not applicable | clean-6 (d4fd9a2) |
 | routed timing, every mode and corner | >= 0 | setup +4.2 ps (func and mbist at SS), hold +4.1 ps (every mode at FF) | clean-4 |
 | static IR drop at virus power, worst bump offset | <= 2.4% per rail | pass: VDD 2.30% (16.1 mV at bank 4), VSS 1.19% (8.35 mV) at offset (45, 40) um with VSS first, the worst of the sweep on the routed database (our study 2.35%); the old grid read 3.02% there | clean-3, ir-sweep-2, clean-2 |
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each port | pass (electrical 19 of 19); worst slew 0.300 ns at SS and 0.258 ns at FF against 0.32 ns; fanout held to 32 by the flow's constraints, not read after routing; every scan port buffered (floorplan check) | clean-4, CI replica of commit 45f584a |
@@ -47,8 +47,8 @@ Figures name the run that made them. Runs are recorded in `runs/` (table `runs/r
 
 ## What is open
 
-- **Clock slew at TT, and hold after the split.** The leaf split brings the slew to 45.7 ps at TT with sign-off `clocks` passing (run leaves-1, on the clean-4 database), but its reroute leaves setup at -11.1 ps (SS) and hold at -1.8 ps (FF) before the swaps; the swaps close setup (+5.9 ps) and leave hold at -1.3 ps at FF on one scan path from a lane-7 product register to a carry register clocked 45 ps later (runs leaves-1 and clean-6). The ECO's hold moves on clock leaves and on the launching flip-flop (commit f9e4304) had not finished when run clean-6 was stopped, so the block is not signed off with the split.
-- **Release 1.0.** Not made: `signoff run --release` on the build of clean-4 fails on the clock slew (`runs/release-1.0.rst`), and run clean-6 has no verdict.
+- **Clock slew at TT, and hold after the split.** Closed in run clean-6: the leaf split brings the slew to 45.7 ps at TT; the ECO's hold step left -1.3 ps at FF after the Vt swaps, the capturing leaf buffer in the faster flavour took it to +2.7 ps and the launching flip-flop in the slower flavour, with its input paths sped up, to +3.1 ps, with setup +5.9 ps at SS (commit d4fd9a2; commit f9e4304 crashed reading a freed path end, see `runs/clean-6.rst`).
+- **Release 1.0.** `signoff run --release` on the build of run clean-6: see `runs/release-1.0.rst` for its verdict.
 - **Flow time.** Run clean-6 took 3 h 16 min to the routed database on this machine (15 cores at 2.0 GHz) against 1 h 18 min for the same stages and router passes in clean-3, and the split's incremental route took 80 minutes, so `make signoff` here is over the 4.5-hour goal.
 - **M9 width in the earlier runs.** Until commit 06d3715, M9 straps were 3 um wide, over the 2 um maximum of the kit's rule M9.W.5; the DRC check as coded only flags shapes over 4 um, so runs clean-1 and clean-2 passed it. The grid now keeps M9 at 2 um (run ir-grid-1).
 - **IR margin.** At the worst offset the block alone takes 2.30% of the 2.4% (sign-off) and 2.35% by our study; at 1.25 times virus power that is about 2.88% of the die's 3% budget on VDD (integration notes). The sweep's steps are 10 um, then 5 um round the three worst cases; offsets in between were solved only near (45, 40) um (run ir-grid-1).
