@@ -12,7 +12,7 @@ stage's hold step, at the end of the session's landing window, and has no
 sign-off verdict.
 
 Trial of the leaf split (run leaves-1)
--------------------------------------
+--------------------------------------
 
 Before run clean-6, the leaf split (``flow/eco_leaves.tcl``, commit 8467cb5)
 and the ECO swaps were tried on a copy of the routed database of run clean-4,
