@@ -1,60 +1,41 @@
-Release 1.0: release run on the build of clean-4
-================================================
+Release 1.0: release run on the build of run clean-6
+====================================================
 
-Release 1.0 of ``puw_engine`` has not been made. The block is not signed off.
+Release 1.0 of ``puw_engine`` is made on the build of run clean-6.
 
 What ran
 --------
 
-``signoff run signoff/puw_engine.toml --release --out build/signoff-release``
-in the clone of run clean-3 under ``/work`` at commit ec5256b, on the build
-of run clean-4: the flow of commit 89cc6f0 from an empty build folder up to
-the routed database (run clean-3, twelve threads for every stage), then the
-ECO stage onward with commit ec5256b (run clean-4). It started at 23:22 on
-2026-12-21, beside a CI replica.
+``signoff run signoff/puw_engine.toml --release -j 4 --out build/signoff-release``
+in the clone of run clean-6 under ``/work`` at commit d4fd9a2, on the build
+that ``make signoff`` made there from an empty build folder with twelve
+threads for every flow stage: the stages up to the leaf split from commit
+f9e4304, whose stage inputs are the same as d4fd9a2's, and the ECO and
+final stages from d4fd9a2 (see ``runs/clean-6.rst``). It started at 16:32
+on 2026-12-22, after that build's whole sign-off had passed.
 
-Stage times of the build (seconds, twelve threads): synthesis 215,
-floorplan 106, placement 380, legalization 217, clock tree 278, global route
-420, detailed route 3,063, ECO 207 (clean-4; 179 in clean-3), final 394
-(clean-3).
+Stage times of the build (seconds, twelve threads): synthesis 465,
+floorplan 227, placement 898, legalization 371, clock tree 552, global
+route 961, detailed route 8,308, leaves 4,824, ECO 1,146, final 590.
 
 Verdict
 -------
 
-The run took 936 s and ended::
+The run took about 2,500 s with four jobs and ended::
 
-    FAIL  clocks       21 of 24 items passed, 509 s
-            fail slew/func/TT: 65.59 ps (at most 60), u_network/mac_array/lane[7].product_value[14]$_DFF_P_/CLK; 4 of 8006 pins over
-            fail slew/scan_shift/TT: 65.59 ps (at most 60), u_network/mac_array/lane[7].product_value[14]$_DFF_P_/CLK; 4 of 8006 pins over
-            fail slew/mbist/TT: 65.59 ps (at most 60), u_network/mac_array/lane[7].product_value[14]$_DFF_P_/CLK; 4 of 8006 pins over
-    PASS  record       17 of 17 items passed, 0 s
-    SIGNOFF FAIL puw_engine (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS puw_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-In release mode ``record`` compares the figures with ``runs/signoff.csv``
-(written by run clean-4) and passed, and ``lock`` passed. The one failure is
-the clock slew of run clean-4 (``signoff/pending``, ``puw_engine:clocks``),
-whose row came after the commit that this run used; a release allows no open
-item, so the row would not change the verdict.
+Main figures against the targets (whole sign-off of run clean-6): clock
+period 0.998 ns (1.002 GHz), setup +5.9 ps, hold +3.1 ps, clock slew at TT
+45.7 ps (at most 60), sign-off skew 60.9 ps, port skew 35.6 ps, IR drop VDD
+2.30% and VSS 1.19% at the worst bump offset, power 119.2 mW, die area
+28,112 um2.
 
-Main figures against the targets (run clean-4 unless named):
+What was not run
+----------------
 
-=====================================  ===============  =========================
-target                                 limit            result
-=====================================  ===============  =========================
-setup, every mode and corner           >= 0             +4.2 ps
-hold, every mode and corner            >= 0             +4.1 ps (FF)
-static IR at virus power, worst        <= 2.4%          VDD 2.30%, VSS 1.19%
-bump offset                                             (clean-3)
-clock slew at TT                       <= 60 ps         65.6 ps on 4 pins: fail
-skew, macro pins in, own check         <= 80 ps         73.7 ps at SS
-detailed routing                       no violation     0
-virus power                            estimate         119.2 mW at TT
-virus to workload cell power           >= 1.2           1.768
-=====================================  ===============  =========================
-
-Not run
--------
-
-No release run was made on a build that signs off, since none does yet. The
-model comparison of the views was not repeated on this build (the
-integration notes' model tables come from run views-2).
+- The plan's 50 ps skew design target is missed (73.4 ps at SS by our own
+  script on the routed database) and stays in ``signoff/pending``.
+- A single uninterrupted ``make signoff`` of commit d4fd9a2, and a CI
+  replica of d4fd9a2 and the record commits after it.
+- The flow time on this machine is over the 4.5-hour goal.

@@ -39,5 +39,6 @@ clean-3,2026-12-21,903b7a8,28,make signoff of 89cc6f0 from a fresh clone (SIGNOF
 ir-sweep-2,2026-12-21,903b7a8,28,bump offset sweep on the routed database of clean-3 (worst 45 40 VSS first: VDD 16.47 mV),,,,,,,clean-3.rst
 clean-4,2026-12-21,903b7a8,28,ECO stage onward on the build of clean-3 with the clock leaf step (SIGNOFF FAIL: clock slew at TT 65.6 ps on one leaf),4.2,,4.1,0,0,10415,clean-3.rst
 release-1.0,2026-12-21,903b7a8,28,signoff run --release on the build of clean-4 (SIGNOFF FAIL: clock slew at TT; release not made),4.2,,4.1,0,0,10415,release-1.0.rst
+release-1.0b,2026-12-22,903b7a8,28,signoff run --release on the build of clean-6 (SIGNOFF PASS: 29 passed; release 1.0 made),5.9,0.0,3.1,0,0,10415,release-1.0.rst
 leaves-1,2026-12-22,903b7a8,28,leaf split and ECO swaps on a copy of the routed database of clean-4 (sign-off clocks: slew at TT 45.7 ps; FF hold -1.3 ps left),5.9,,-1.3,,0,10415,clean-6.rst
 clean-6,2026-12-22,903b7a8,28,make signoff of f9e4304 from a fresh clone with the ECO and later stages of d4fd9a2 (SIGNOFF PASS: 28 passed),5.9,0.0,3.1,0,0,10415,clean-6.rst

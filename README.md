@@ -6,7 +6,7 @@ Bhiwandi-PUW is a neural pileup-weighting engine for a Level-1 trigger correlato
 
 *The frozen RTL routed by a clean `make signoff` of commit f9e4304 (ECO stage of commit d4fd9a2), from the GDS of run clean-6, M2 to M5 only: M6 and M7 carry wide supply straps over most of the core and would hide the rest.*
 
-**Status: SIGNOFF PASS for puw_engine (run clean-6): `make signoff` from a fresh clone with an empty build folder and twelve threads for every flow stage, stages up to the leaf split from commit f9e4304, the ECO, final stage, whole sign-off, views and our own checks from commit d4fd9a2.** Sign-off: 28 checks passed, the rest not applicable; setup +5.9 ps, hold +3.1 ps, clock slew at TT 45.7 ps, sign-off skew 60.9 ps, port skew 35.6 ps, IR drop VDD 2.30% and VSS 1.19% at the worst bump offset, power 119.2 mW. Our own checks passed (scan shift, four-state, power ratio 1.77, SLVT 27.1%, skew within the 80 ps limit). Open: the plan's 50 ps skew design target (routed skew by our own script 73.4 ps at SS, 63.8 at TT, 59.4 at FF; listed in `signoff/pending`), and the flow time on this machine (over the 4.5-hour goal). The RTL is frozen at commit 903b7a8 with `LANES` = 28. Release 1.0: see `runs/release-1.0.rst`.
+**Status: SIGNOFF PASS for puw_engine (run clean-6): `make signoff` from a fresh clone with an empty build folder and twelve threads for every flow stage, stages up to the leaf split from commit f9e4304, the ECO, final stage, whole sign-off, views and our own checks from commit d4fd9a2.** Sign-off: 28 checks passed, the rest not applicable; setup +5.9 ps, hold +3.1 ps, clock slew at TT 45.7 ps, sign-off skew 60.9 ps, port skew 35.6 ps, IR drop VDD 2.30% and VSS 1.19% at the worst bump offset, power 119.2 mW. Our own checks passed (scan shift, four-state, power ratio 1.77, SLVT 27.1%, skew within the 80 ps limit). Open: the plan's 50 ps skew design target (routed skew by our own script 73.4 ps at SS, 63.8 at TT, 59.4 at FF; listed in `signoff/pending`), and the flow time on this machine (over the 4.5-hour goal). The RTL is frozen at commit 903b7a8 with `LANES` = 28. Release 1.0 is made: `signoff run --release` on the build of run clean-6 ended SIGNOFF PASS (`runs/release-1.0.rst`).
 
 ## Targets and results
 
@@ -48,7 +48,7 @@ Figures name the run that made them. Runs are recorded in `runs/` (table `runs/r
 ## What is open
 
 - **Clock slew at TT, and hold after the split.** Closed in run clean-6: the leaf split brings the slew to 45.7 ps at TT; the ECO's hold step left -1.3 ps at FF after the Vt swaps, the capturing leaf buffer in the faster flavour took it to +2.7 ps and the launching flip-flop in the slower flavour, with its input paths sped up, to +3.1 ps, with setup +5.9 ps at SS (commit d4fd9a2; commit f9e4304 crashed reading a freed path end, see `runs/clean-6.rst`).
-- **Release 1.0.** `signoff run --release` on the build of run clean-6: see `runs/release-1.0.rst` for its verdict.
+- **Release 1.0.** Made: `signoff run --release` on the build of run clean-6 ended SIGNOFF PASS, 29 passed (`runs/release-1.0.rst`).
 - **Flow time.** Run clean-6 took 3 h 16 min to the routed database on this machine (15 cores at 2.0 GHz) against 1 h 18 min for the same stages and router passes in clean-3, and the split's incremental route took 80 minutes, so `make signoff` here is over the 4.5-hour goal.
 - **M9 width in the earlier runs.** Until commit 06d3715, M9 straps were 3 um wide, over the 2 um maximum of the kit's rule M9.W.5; the DRC check as coded only flags shapes over 4 um, so runs clean-1 and clean-2 passed it. The grid now keeps M9 at 2 um (run ir-grid-1).
 - **IR margin.** At the worst offset the block alone takes 2.30% of the 2.4% (sign-off) and 2.35% by our study; at 1.25 times virus power that is about 2.88% of the die's 3% budget on VDD (integration notes). The sweep's steps are 10 um, then 5 um round the three worst cases; offsets in between were solved only near (45, 40) um (run ir-grid-1).
