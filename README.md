@@ -15,40 +15,38 @@ Figures name the run that made them. Runs are recorded in `runs/` (table `runs/r
 | target | limit | result | run |
 |---|---|---|---|
 | whole sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS: 28 passed, the rest not applicable | clean-6 (d4fd9a2) |
-| routed timing, every mode and corner | >= 0 | setup +4.2 ps (func and mbist at SS), hold +4.1 ps (every mode at FF) | clean-4 |
+| routed timing, every mode and corner | >= 0 | setup +5.9 ps at SS, hold +3.1 ps at FF | clean-6 (d4fd9a2) |
 | static IR drop at virus power, worst bump offset | <= 2.4% per rail | pass: VDD 2.30% (16.1 mV at bank 4), VSS 1.19% (8.35 mV) at offset (45, 40) um with VSS first, the worst of the sweep on the routed database (our study 2.35%); the old grid read 3.02% there | clean-3, ir-sweep-2, clean-2 |
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each port | pass (electrical 19 of 19); worst slew 0.300 ns at SS and 0.258 ns at FF against 0.32 ns; fanout held to 32 by the flow's constraints, not read after routing; every scan port buffered (floorplan check) | clean-4, CI replica of commit 45f584a |
-| clock slew at TT | <= 60 ps | fail in the last whole sign-off: 65.6 ps on 4 pins of one leaf net of the MAC array (clean-4); with the ECO leaf split, 45.7 ps and sign-off `clocks` passing on a copy of that database (leaves-1), not yet through a whole sign-off | clean-4, leaves-1 |
-| core-domain clock skew, macro pins included, own check | <= 80 ps (plan 50 ps) | SS 73.7, TT 63.8, FF 59.4 ps on the routed database after the clock leaf step; 90.8 ps at SS before it; sign-off 62.1 ps | clean-4, clean-3 |
+| clock slew at TT | <= 60 ps | pass: 45.7 ps with the ECO leaf split (65.6 ps on one leaf net before it, clean-4) | clean-6 (d4fd9a2) |
+| core-domain clock skew, macro pins included, own check | <= 80 ps (plan 50 ps) | SS 73.4, TT 63.8, FF 59.4 ps on the routed database; sign-off 60.9 ps; the plan's 50 ps is missed (pending) | clean-6 (d4fd9a2) |
 | detailed routing | no violation | 0 violations after seven passes in 51 min on 12 threads (34.1 GB); with the first grid candidate's macro M6 the router stalled at 92 (grid-2) | clean-3, grid-2 |
 | flow from an empty build folder | under 4.5 h | 1 h 28 min (5,252 s) to the final database, then about 20 min for the whole sign-off (clean-3); on this session's slower machine 3 h 16 min to the routed database and 4 h 37 min with the leaf split, before the swaps (clean-6, stopped): over the goal here | clean-3, clean-6 |
-| routing, LVS, DRC | pass | pass (LVS traces metal and vias to cell pins, since the kit has no device deck) | clean-4 |
-| virus power | estimate | 119.2 mW at TT, 96.8 mW of it in the macros | clean-4 |
-| virus to workload cell power | >= 1.2 | 1.768 (28.6 mW against 16.2 mW) on the final netlist | clean-4 |
-| latency, neutral to weight | <= 68 cycles | 54 cycles | clean-4 |
-| mean cycles per event | <= 150 | 145 | clean-4 |
-| bench, coverage, mutants | pass | pass: lines 100%, branches 99.7%, control mutants 95% (19 of 20) | clean-4 |
-| netlist against the RTL, against synthesis, gate-level bench, structure, crossings | pass | pass on the routed netlist | clean-4 |
+| routing, LVS, DRC | pass | pass (LVS traces metal and vias to cell pins, since the kit has no device deck) | clean-6 (d4fd9a2) |
+| virus power | estimate | 119.2 mW at TT, 96.8 mW of it in the macros | clean-6 (d4fd9a2) |
+| virus to workload cell power | >= 1.2 | 1.768 (28.6 mW against 16.2 mW) on the final netlist | clean-6 (d4fd9a2) |
+| latency, neutral to weight | <= 68 cycles | 54 cycles | clean-6 (d4fd9a2) |
+| mean cycles per event | <= 150 | 145 | clean-6 (d4fd9a2) |
+| bench, coverage, mutants | pass | pass: lines 100%, branches 99.7%, control mutants 95% (19 of 20) | clean-6 (d4fd9a2) |
+| netlist against the RTL, against synthesis, gate-level bench, structure, crossings | pass | pass on the routed netlist | clean-6 (d4fd9a2) |
 | outline | 3:2, 52% starting utilization | 205.362 x 136.890 um (die 28,112 um2), 55.3% after routing | clean-4 |
 | keep-out, pin sides, macro orientation, layers, scan chains, scan port buffers | as the plan | 20 of 20 passed | floorplan check, CI replica of commit 45f584a |
-| constraints by mode | no unconstrained endpoint, no unmatched name | pass | clean-4 |
-| SLVT share of cells | <= 35% | 27.10% | clean-4 |
-| scan shift through every chain | 16 chains, none changing clock | SCAN PASS: 16 chains, flush and 528 random bits intact, on the final netlist | clean-4 |
-| four-state reset check | no unknown control output | pass | clean-4 |
+| constraints by mode | no unconstrained endpoint, no unmatched name | pass | clean-6 (d4fd9a2) |
+| SLVT share of cells | <= 35% | 27.10% | clean-6 (d4fd9a2) |
+| scan shift through every chain | 16 chains, none changing clock | SCAN PASS: 16 chains, flush and 528 random bits intact, on the final netlist | clean-6 (d4fd9a2) |
+| four-state reset check | no unknown control output | pass | clean-6 (d4fd9a2) |
 | cells | ceiling 100,000 | 80,628 placed | clean-4 |
 | CI (`make test` on a clean clone, empty HOME) | about 20 minutes | pass in 991 s (commit b2d38b0), 1,353 s (commit 45f584a), 806 s (commit 6b81b3e) and 1,696 s (commit 4c7f9ac), each beside other runs | CI replicas |
 
 ## What is closed
 
 - **IR drop at the worst bump offset:** sign-off `ir` passes, VDD 2.30% and VSS 1.19% at (45, 40) um with VSS first (run clean-3), the worst offset of the sweep on that routed database (run ir-sweep-2).
-- **Routing, LVS, DRC, electrical, timing:** pass with the new grid; setup +4.2 ps, hold +4.1 ps (run clean-4).
-- **Own skew check:** within 80 ps at SS, TT and FF after the ECO's clock leaf step (run clean-4).
-- **Views, virus stimulus, IR maps, scan shift, four-state check, CI:** built or passing (runs clean-4, clean-3; CI replica of commit 6b81b3e).
+- **Whole sign-off:** SIGNOFF PASS from the clean build of run clean-6 (commit d4fd9a2): setup +5.9 ps, hold +3.1 ps, clock slew at TT 45.7 ps; release 1.0 made on it (`runs/release-1.0.rst`).
+- **Own skew check:** within 80 ps at SS, TT and FF on the routed database (run clean-6).
+- **Views, virus stimulus, IR maps, scan shift, four-state check:** built or passing on the build of run clean-6; CI replica of commit 4c7f9ac passed.
 
 ## What is open
 
-- **Clock slew at TT, and hold after the split.** Closed in run clean-6: the leaf split brings the slew to 45.7 ps at TT; the ECO's hold step left -1.3 ps at FF after the Vt swaps, the capturing leaf buffer in the faster flavour took it to +2.7 ps and the launching flip-flop in the slower flavour, with its input paths sped up, to +3.1 ps, with setup +5.9 ps at SS (commit d4fd9a2; commit f9e4304 crashed reading a freed path end, see `runs/clean-6.rst`).
-- **Release 1.0.** Made: `signoff run --release` on the build of run clean-6 ended SIGNOFF PASS, 29 passed (`runs/release-1.0.rst`).
 - **Flow time.** Run clean-6 took 3 h 16 min to the routed database on this machine (15 cores at 2.0 GHz) against 1 h 18 min for the same stages and router passes in clean-3, and the split's incremental route took 80 minutes, so `make signoff` here is over the 4.5-hour goal.
 - **M9 width in the earlier runs.** Until commit 06d3715, M9 straps were 3 um wide, over the 2 um maximum of the kit's rule M9.W.5; the DRC check as coded only flags shapes over 4 um, so runs clean-1 and clean-2 passed it. The grid now keeps M9 at 2 um (run ir-grid-1).
 - **IR margin.** At the worst offset the block alone takes 2.30% of the 2.4% (sign-off) and 2.35% by our study; at 1.25 times virus power that is about 2.88% of the die's 3% budget on VDD (integration notes). The sweep's steps are 10 um, then 5 um round the three worst cases; offsets in between were solved only near (45, 40) um (run ir-grid-1).
