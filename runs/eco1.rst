@@ -84,8 +84,6 @@ The frozen goals had been set from the first patch before run eco1-1. They
 were set again from the third patch, by the same rule, before its first run
 (``signoff/puw_engine_eco1.toml``).
 
-Run eco1-2 is the third patch through the whole ECO.
-
 Run eco1-2 is the third patch through the whole ECO (``make eco1-only`` at
 commit 08fd879). Stage times, 12 threads: patch 41 s, route 1,882 s (detailed
 route 28 min, peak 37.5 GB), timing 265 s, finish 368 s. The resynthesis of
@@ -139,6 +137,7 @@ Not checked
 The patch's twins rest on simulation, and only sign-off's equiv proves the
 result. Our own signature check of the patched database (``make
 eco1-patch-check``) compares signatures, so it has the blind spot that run
-eco1-1 showed. It was not run on that database, which run eco1-2 replaced. The goal on nets rerouted is a loose bound (3,719
-against 273), because it counts every net within 2 um of a new cell. Hold
+eco1-1 showed. It was not run on that database, which run eco1-2 replaced.
+The goal on nets rerouted is a loose bound (3,719 against 273), because it
+counts every net within 2 um of a new cell. Hold
 buffers were judged on placement parasitics only, and none was needed.
