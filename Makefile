@@ -11,7 +11,9 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/survey.mk
 include flow/eco1.mk
+include flow/rev2.mk
 
 # Model and bench inputs
 .PHONY: model-check cases cases-check
@@ -56,11 +58,13 @@ test: model-check cases-check
 	@mkdir -p $(CI_LOGS)
 	@{ $(MAKE) --no-print-directory bench SIGNOFF_CORES=$(CI_BENCH_CORES) > $(CI_LOGS)/bench.log 2>&1; bench=$$?; \
 	  $(MAKE) --no-print-directory bench-eco1 SIGNOFF_CORES=$(CI_BENCH_CORES) > $(CI_LOGS)/bench-eco1.log 2>&1 && \
+	  $(MAKE) --no-print-directory rev2-source-checks SIGNOFF_CORES=$(CI_BENCH_CORES) > $(CI_LOGS)/rev2-sources.log 2>&1 && \
 	  exit $$bench; } & bench=$$!; \
 	  $(MAKE) --no-print-directory place; status=$$?; \
 	  wait $$bench || status=1; \
 	  echo "== bench, beside the flow"; cat $(CI_LOGS)/bench.log; \
 	  echo "== bench of the ECO level, beside the flow"; cat $(CI_LOGS)/bench-eco1.log; \
+	  echo "== lock and design of release 1.2, beside the flow"; cat $(CI_LOGS)/rev2-sources.log 2>/dev/null; \
 	  exit $$status
 	@$(MAKE) --no-print-directory place-check > $(CI_LOGS)/place-check.log 2>&1 & place_check=$$!; \
 	  $(MAKE) --no-print-directory floorplan-check > $(CI_LOGS)/floorplan-check.log 2>&1 & floorplan_check=$$!; \

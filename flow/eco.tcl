@@ -3,7 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] eco_procs.tcl]
-read_db $::env(RESULTS_DIR)/5_4_leaves.odb
+read_db $::env(RESULTS_DIR)/$::env(PUW_ECO_DB)
 set ::clock_tree_built 1
 read_sdc $::env(PUW_FLOW_SDC)
 source $::env(LAYER_PARASITICS_FILE)

@@ -37,7 +37,7 @@ SDC = $(addprefix $(CONSTRAINTS)/,flow.sdc common.sdc scan_ports.sdc)
 SYNTH_INPUTS = $(RTL_FILES) $(ROOT)/flow/synth_canonicalize.tcl
 FLOORPLAN_INPUTS = $(SDC) $(addprefix $(ROOT)/flow/,floorplan.tcl scan_swap.tcl macros.tcl keepout.tcl pdn.tcl parasitics.tcl)
 PLACE_INPUTS = $(addprefix $(ROOT)/flow/,pins.tcl scan_stitch.tcl)
-CTS_INPUTS = $(addprefix $(ROOT)/flow/,cts_pre.tcl cts_post.tcl) $(SDC)
+CTS_INPUTS ?= $(addprefix $(ROOT)/flow/,cts_pre.tcl cts_post.tcl) $(SDC)
 GRT_INPUTS = $(addprefix $(ROOT)/flow/,route_pre.tcl route_layers.tcl)
 ROUTE_INPUTS =
 LEAVES_INPUTS = $(addprefix $(ROOT)/flow/,eco_extract.tcl eco_leaves.tcl eco_procs.tcl route_layers.tcl)
@@ -60,8 +60,14 @@ LEAVES_PREPARE = $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_route_extract \
 		PUW_EXTRACT_DB=5_3_fillcell.odb PUW_EXTRACT_SPEF=5_4_route.spef
 LEAVES_RUN = run RUN_SCRIPT=$(ROOT)/flow/eco_leaves.tcl RUN_LOG_NAME_STEM=5_4_leaves
 ECO_PREPARE = $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_eco_extract \
-		PUW_EXTRACT_DB=5_4_leaves.odb PUW_EXTRACT_SPEF=5_4_eco.spef
-ECO_RUN = run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+		PUW_EXTRACT_DB=$(ECO_START) PUW_EXTRACT_SPEF=5_4_eco.spef
+ECO_RUN = run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco PUW_ECO_DB=$(ECO_START)
+
+# A level whose tree needs no leaf split (LEAVES empty) takes the ECO
+# straight after the router, and may build its tree by a script of its own.
+LEAVES ?= leaves
+ECO_START = $(if $(LEAVES),5_4_leaves.odb,5_3_fillcell.odb)
+CTS_RUN ?= do-cts
 
 # stage name, stage before, inputs, ORFS targets, result to publish, published
 # name, command ahead of the ORFS targets
@@ -90,11 +96,11 @@ $(eval $(call stage,synth,,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_s
 $(eval $(call stage,floorplan,synth,$(FLOORPLAN_INPUTS),do-floorplan,2_floorplan.odb,floorplan.odb,$(COPY_SDC)))
 $(eval $(call stage,place,floorplan,$(PLACE_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp.odb,placed.odb))
 $(eval $(call stage,legalize,place,,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place.odb,legal.odb))
-$(eval $(call stage,cts,legalize,$(CTS_INPUTS),do-cts,4_cts.odb,cts.odb))
+$(eval $(call stage,cts,legalize,$(CTS_INPUTS),$(CTS_RUN),4_cts.odb,cts.odb))
 $(eval $(call stage,grt,cts,$(GRT_INPUTS),do-5_1_grt,5_1_grt.odb,grt.odb))
 $(eval $(call stage,route,grt,$(ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,route.odb))
 $(eval $(call stage,leaves,route,$(LEAVES_INPUTS),$(LEAVES_RUN),5_4_leaves.odb,leaves.odb,$(LEAVES_PREPARE)))
-$(eval $(call stage,eco,leaves,$(ECO_INPUTS),$(ECO_RUN),5_4_eco.odb,eco.odb,$(ECO_PREPARE)))
+$(eval $(call stage,eco,$(if $(LEAVES),leaves,route),$(ECO_INPUTS),$(ECO_RUN),5_4_eco.odb,eco.odb,$(ECO_PREPARE)))
 $(eval $(call stage,final,eco,$(FINAL_INPUTS),do-finish do-gds,6_final.odb,final.odb))
 
 .PHONY: clean-stamps
