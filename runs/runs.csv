@@ -50,3 +50,11 @@ eco1-1,2026-12-22,483ceaa,28,ECO of the first patch on release 1.0's final datab
 eco1-dry3,2026-12-23,08fd879,28,placement-only ECO of the corrected patch; sign-off equiv passes,,,,,,,eco1.rst
 clean-7,2026-12-23,08fd879,28,make signoff of both levels from an empty build folder (SIGNOFF PASS puw_engine 28 and puw_engine_eco1 29),5.7,0.0,3.8,0,0,10422,release-1.1.rst
 release-1.1,2026-12-23,08fd879,28,signoff run --release of puw_engine_eco1 on the build of clean-7 (SIGNOFF PASS: 30 passed),5.7,0.0,3.8,0,0,10422,release-1.1.rst
+rebuild-1,2026-12-23,7167918,28,make eco1 from an empty build folder on a new 15-core machine (releases 1.0 and 1.1 rebuilt; sign-off not run),,,,,,,release-1.1-survey.rst
+survey-1,2026-12-23,7167918,28,survey of release 1.1's final database: 2947 hold buffers (1871 scan; 521 macro; 555 functional) and skew 73.6 ps at SS,,,,,,,release-1.1-survey.rst
+rev2-cts-1,2026-12-23,7167918,28,release 1.2 designed tree (first form); skew 100.6 ps at SS after the tree,5.3,,10.0,,,,rev2-tree.rst
+rev2-cts-2,2026-12-23,7167918,28,release 1.2 designed tree; skew 76.0 ps at SS after the tree,5.4,,10.0,,,,rev2-tree.rst
+rev2-cts-3,2026-12-23,7167918,28,release 1.2 designed tree; skew 80.4 ps at SS after the tree,5.2,,10.0,,,,rev2-tree.rst
+rev2-cts-4,2026-12-23,7167918,28,release 1.2 designed tree; skew 75.3 ps at SS after the tree; global route 0 overflow,5.1,0.0,10.0,0,,,rev2-tree.rst
+rev2-try-5,2026-12-23,7167918,28,release 1.2 designed tree in a scratch folder; macro feeds rocked; not measured,,,,,,,rev2-tree.rst
+rev2-try-6,2026-12-23,7167918,28,release 1.2 designed tree in a scratch folder; skew 57.4 ps at SS after the tree,5.3,,10.0,,,,rev2-tree.rst
