@@ -470,18 +470,16 @@ proc feed_from {buffer net} {
   place_at $buffer [list $x $y]
 }
 
-proc region_means {times} {
-  set values [dict create]
-  dict for {iterm time} $times {
-    if {[[[$iterm getInst] getMaster] isBlock]} continue
-    lassign [$iterm getAvgXY] found x y
-    dict lappend values [puw_region_of $x $y] $time
+# Macro pins' arrival less the mean of their subtree's flip-flops
+proc subtree_offset {times stage pins} {
+  set flops {}
+  foreach entry [sinks_below [[$stage findITerm Y] getNet]] {
+    set iterm [lindex $entry 0]
+    if {![[[$iterm getInst] getMaster] isBlock] && [dict exists $times $iterm]} {
+      lappend flops [dict get $times $iterm]
+    }
   }
-  set means [dict create]
-  dict for {region list} $values {
-    dict set means $region [mean $list]
-  }
-  return $means
+  return [expr {[mean [lmap iterm $pins {dict get $times $iterm}]] - [mean $flops]}]
 }
 
 set choices [lrepeat [llength $macro_branches] {}]
@@ -495,14 +493,7 @@ for {set round 0} {$round < 8} {incr round} {
   foreach branch $macro_branches position [lsearch -all [lrepeat [llength $macro_branches] x] x] {
     lassign $branch buffer pins levels stage
     if {$round >= [llength $levels]} continue
-    set flops {}
-    foreach entry [sinks_below [[$stage findITerm Y] getNet]] {
-      set iterm [lindex $entry 0]
-      if {![[[$iterm getInst] getMaster] isBlock] && [dict exists $times $iterm]} {
-        lappend flops [dict get $times $iterm]
-      }
-    }
-    set offset [expr {[mean [lmap iterm $pins {dict get $times $iterm}]] - [mean $flops]}]
+    set offset [subtree_offset $times $stage $pins]
     lset choices $position end+1 [list [expr {abs($offset)}] $round $offset]
   }
 }
@@ -522,14 +513,7 @@ for {set round 0} {$round < 4} {incr round} {
   set changed 0
   foreach branch $macro_branches {
     lassign $branch feed pins levels stage buffer
-    set flops {}
-    foreach entry [sinks_below [[$stage findITerm Y] getNet]] {
-      set iterm [lindex $entry 0]
-      if {![[[$iterm getInst] getMaster] isBlock] && [dict exists $times $iterm]} {
-        lappend flops [dict get $times $iterm]
-      }
-    }
-    set offset [expr {[mean [lmap iterm $pins {dict get $times $iterm}]] - [mean $flops]}]
+    set offset [subtree_offset $times $stage $pins]
     if {abs($offset) < 4.0} continue
     set position [lsearch -exact $macro_masters [[$buffer getMaster] getName]]
     set next [expr {$position + ($offset > 0 ? 1 : -1)}]
@@ -688,48 +672,87 @@ for {set round 0} {$round < 10} {incr round} {
 
 # Macro branches trimmed with the trunk built
 # The pins are aimed 5 ps before the mean of every flip-flop of the core
-# clock, which trims the hold buffers on macro inputs. A branch more than
-# 15 ps off moves its feed one level, and a nearer one is sized.
+# clock, which trims the hold buffers on macro inputs. Levels of the ungated
+# subtree lie 50 to 70 ps apart here, more than sizing can bridge, so a late
+# branch first moves its feed up until it is early, then takes buffers ahead
+# of its macro buffer while it is more than 18 ps early, and is then sized.
 set macro_early 5.0
+proc macro_offsets {} {
+  set times [arrivals]
+  set flops [lmap {iterm time} $times {expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $time}}]
+  set target [expr {[mean $flops] - $::macro_early}]
+  set offsets {}
+  foreach branch $::macro_branches {
+    lassign $branch feed pins
+    lappend offsets [expr {[mean [lmap iterm $pins {dict get $times $iterm}]] - $target}]
+  }
+  note "macro offsets from [format %.1f $target] ps: [join [lmap branch $::macro_branches offset $offsets {format "%s %+.1f" [[[lindex $branch 1 0] getInst] getName] $offset}] {, }]"
+  return $offsets
+}
+
 set feed_levels [dict create]
 foreach branch $macro_branches {
   lassign $branch feed pins levels
   dict set feed_levels $feed [lsearch -exact $levels [[$feed findITerm A] getNet]]
 }
-for {set round 0} {$round < 8} {incr round} {
-  set times [arrivals]
-  set flops [lmap {iterm time} $times {expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $time}}]
-  set target [expr {[mean $flops] - $macro_early}]
+for {set round 0} {$round < 4} {incr round} {
   set changed 0
-  set offsets {}
-  foreach branch $macro_branches {
-    lassign $branch feed pins levels stage buffer
-    set offset [expr {[mean [lmap iterm $pins {dict get $times $iterm}]] - $target}]
-    lappend offsets [format "%s %+.1f" [[[lindex $pins 0] getInst] getName] $offset]
-    if {abs($offset) < 3.0} continue
+  foreach branch $macro_branches offset [macro_offsets] {
+    lassign $branch feed pins levels
     set level [dict get $feed_levels $feed]
-    if {$offset > 15.0 && $level + 1 < [llength $levels]} {
+    if {$offset > 3.0 && $level + 1 < [llength $levels]} {
       feed_from $feed [lindex $levels [incr level]]
       dict set feed_levels $feed $level
       incr changed
-      continue
     }
-    if {$offset < -15.0 && $level > 0} {
-      feed_from $feed [lindex $levels [incr level -1]]
-      dict set feed_levels $feed $level
-      incr changed
-      continue
+  }
+  if {$changed == 0} break
+  detailed_placement
+}
+
+set macro_pads 0
+for {set round 0} {$round < 4} {incr round} {
+  set changed 0
+  foreach branch $macro_branches offset [macro_offsets] {
+    lassign $branch feed pins levels stage buffer
+    if {$offset > -18.0} continue
+    set input [$buffer findITerm A]
+    set feed_net [$input getNet]
+    set pad_net [new_net clknet_macro_pad_$macro_pads]
+    $input disconnect
+    $input connect $pad_net
+    lassign [$input getAvgXY] found x y
+    new_buffer BUFx4_ASAP7_75t_L clkbuf_macro_pad_$macro_pads $feed_net $pad_net [list $x $y]
+    incr macro_pads
+    incr changed
+  }
+  if {$changed == 0} break
+  detailed_placement
+}
+
+set best_sizes [dict create]
+for {set round 0} {$round < 4} {incr round} {
+  set changed 0
+  foreach branch $macro_branches offset [macro_offsets] {
+    lassign $branch feed pins levels stage buffer
+    if {![dict exists $best_sizes $buffer] || abs($offset) < [lindex [dict get $best_sizes $buffer] 0]} {
+      dict set best_sizes $buffer [list [expr {abs($offset)}] [[$buffer getMaster] getName]]
     }
+    if {abs($offset) < 3.0} continue
     set position [lsearch -exact $macro_masters [[$buffer getMaster] getName]]
     set next [expr {$position + ($offset > 0 ? 1 : -1)}]
     if {$next < 0 || $next >= [llength $macro_masters]} continue
     $buffer swapMaster [$db findMaster [lindex $macro_masters $next]]
     incr changed
   }
-  note "macro trim round $round, target [format %.1f $target] ps: [join $offsets {, }]"
   if {$changed == 0} break
   detailed_placement
 }
+dict for {buffer best} $best_sizes {
+  $buffer swapMaster [$db findMaster [lindex $best 1]]
+}
+detailed_placement
+macro_offsets
 
 orfs_write_db $::env(RESULTS_DIR)/4_0_tree.odb
 
