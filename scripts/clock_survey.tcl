@@ -4,28 +4,7 @@
 
 source [file join [file dirname [info script]] asap7_views.tcl]
 
-proc fail {message} {
-  puts "FAIL survey: $message"
-  exit 1
-}
-
-proc setting {variable {default ""}} {
-  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
-    return $::env($variable)
-  }
-  if {$default eq ""} {
-    fail "$variable is not set"
-  }
-  return $default
-}
-
-proc input_file {variable} {
-  set path [setting $variable]
-  if {![file readable $path]} {
-    fail "$variable: cannot read $path"
-  }
-  return $path
-}
+source [file join [file dirname [info script]] survey_procs.tcl]
 
 set wires [setting SURVEY_WIRES routed]
 if {$wires ni {routed estimate}} {
