@@ -1,0 +1,164 @@
+Designed clock tree of release 1.2, at the tree stage
+======================================================
+
+Release 1.2 (``puw_engine_rev2``) starts from the patched RTL's synthesis
+with release 1.0's settings, in ``build/rev2``, and its stages through
+legalization ran beside release 1.0's in run rebuild-1 (``make
+rev2-place``, 12 threads, niced; synthesis 168 s, floorplan 108 s,
+placement 365 s, legalization 201 s). The tree stage is
+``flow/rev2_cts.tcl``, judged each time by our skew script at SS, TT and FF
+with placement parasitics, by the survey (``make survey`` with
+``SURVEY_WIRES=estimate``) and by setup at SS after the stage's repair.
+Release 1.0's tree stage of run rebuild-1 is the reference at the same
+point: 63.3, 52.2 and 49.2 ps at SS, TT and FF, 2,535 hold buffers.
+
+How the tree is built
+---------------------
+
+The regions come from the macro boxes: the bank band and frontend west of
+the banks' east edge (x < 93.6 um), the register file and BIST strip south
+of the south banks' top and west of the weight memory, the strip east of
+the weight memory, and the whole MAC array between them. Each of the ten
+clock gates is cloned for every region that holds its sinks (26 gate
+subtrees), each region's ungated sinks get a balance buffer in place of a
+clone, and the tree builder builds every subtree (``-clk_nets``, clusters of
+20 sinks and 25 um). Leaves with sinks over 20 um away, or across a macro or
+the keep-out, give those sinks to a nearer leaf of the same subtree, and
+sinks that no leaf reaches get a leaf buffer of their own. Each macro's
+clock pin or pin pair gets a buffer beside it, fed through a small buffer at
+a level of its region's ungated subtree. Every subtree is padded to the
+deepest subtree's level count, then padded and sized to the deepest delay.
+The trunk runs from a buffer beside the ``clk`` pin to one at the middle of
+the four region drivers, and each region is padded until its mean arrival
+at SS, macro pins included, reaches the latest region's.
+
+Attempts
+--------
+
+Figures after the tree stage, with placement parasitics:
+
+===========  ==============================================  =====  =====  =====  ====================  ============
+run          change from the attempt before                  SS ps  TT ps  FF ps  region means at SS    hold buffers
+===========  ==============================================  =====  =====  =====  ====================  ============
+rev2-cts-1   first form                                      100.6  72.8   57.3   409.8 to 417.5 ps     1,206
+rev2-cts-2   pads only for 26 ps or more, macro buffer at    76.0   65.0   65.8   378.4 to 381.6 ps     2,092
+             the feed, trunk tolerance 6 ps
+rev2-cts-3   stray sinks off tree nets, two-buffer macro     80.4   50.0   40.3   380.3 to 385.5 ps     1,377
+             branch
+rev2-cts-4   own leaf buffers for unreached sinks, macro     75.3   47.2   39.6   380.5 to 382.2 ps     1,379
+             buffers sized again after the trunk
+rev2-try-5   macro pins aimed 5 ps early, feed moved a       not measured: the feed levels rocked
+             level when 15 ps off                            between +43 and -68 ps
+rev2-try-6   feed moved up until early, then buffers ahead   57.4   45.1   38.5   380.5 to 382.2 ps     1,343
+             of the macro buffer, then sized
+rev2-cts-7   each macro buffer kept at its best size; the    57.4   45.1   38.5   380.5 to 382.2 ps     1,140
+             flow's own tree stage, 12 threads (747 s)
+===========  ==============================================  =====  =====  =====  ====================  ============
+
+Runs rev2-try-5 and rev2-try-6 ran the same stage on a copy of release
+1.2's placed database in a scratch folder on 4 threads. Run rev2-try-6 is
+the first form below release 1.0 at the same stage at every corner (63.3,
+52.2 and 49.2 ps in run rebuild-1)::
+
+    SURVEY hold buffers 1343 (repair 1343), 97.9 um2: scan input 198 (127 in array), macro input 785 (620), functional 360 (17), unresolved 0; 50 shared between causes
+    SURVEY arrival SS clk: 7947 sinks (19 macro pins), mean 382.4 ps, min 358.3, max 401.4, std 7.0, skew 57.4 ps
+
+Its skew at SS is now set by flip-flops, ``weight_byte[21].value[7]`` in the
+array (358.3 ps) and ``total_tag[7]`` in the output layer (401.4 ps), and
+the macro pins lie within 10 ps of their aim but for ``u_bank_0`` (+20 ps
+after a sizing step too far). Keeping each macro buffer's best size is in
+the committed script, whose first run in the flow is run rev2-cts-7. There
+the macro pins lie within 9.5 ps of their aim, and the hold buffers after the
+tree are 200 on scan inputs, 580 on macro inputs and 360 functional::
+
+    SURVEY hold buffers 1140 (repair 1140), 83.1 um2: scan input 200 (129 in array), macro input 580 (446), functional 360 (17), unresolved 0; 49 shared between causes
+    SURVEY clock buffers 731 (BUFx8_ASAP7_75t_L 390, BUFx12_ASAP7_75t_L 211, BUFx4_ASAP7_75t_L 90, ...), 131.5 um2, 492 in the array box; dummy loads 156
+    SURVEY arrival SS clk: 7947 sinks (19 macro pins), mean 382.4 ps, min 358.3, max 401.4, std 7.0, skew 57.4 ps
+
+Global routing of run rev2-cts-7 (616 s) found no overflow (30.4%
+usage) and ended at +5.1 ps setup and +10.0 ps hold, but its repair added
+529 hold buffers, most on macro data inputs and functional paths, which
+puts both over their targets at this stage::
+
+    SURVEY hold buffers 1669 (repair 1669), 121.7 um2: scan input 238 (155 in array), macro input 773 (638), functional 658 (307), unresolved 0; 82 shared between causes
+
+Routed, with the tree of run rev2-cts-4
+---------------------------------------
+
+Run rev2-route-1 took a copy of run rev2-cts-4's global-routed database
+through the flow's detailed route, fill, the ECO swap stage and the finish,
+by the ORFS targets directly (12 threads), to learn how the designed tree
+routes. The detailed route ended with no violation in 1,950 s (release
+1.0's took 2,859 s here), the swap stage took 235 s, and there was no leaf
+split. On the routed database before the swaps, with its extraction::
+
+    SURVEY hold buffers 1613 (repair 1613), 117.6 um2: scan input 241 (154 in array), macro input 963 (771), functional 409 (56), unresolved 0; 79 shared between causes
+    SURVEY clock wire 17766.2 um routed: trunk 747.4 um (9 nets), internal 5925.9 um (254), leaf 11092.9 um (481)
+    SURVEY leaf nets 481: widest span 30.8 um (clknet_leaf_0_clknet_ungated_east), farthest reach 19.9 um; span over 25 um 7, reach over 25 um 0; crossing a macro or the keep-out: 6 by pin box, 0 by routed wires
+    SURVEY arrival SS clk: 7947 sinks (19 macro pins), mean 369.3 ps, min 345.3, max 405.6, std 8.1, skew 74.9 ps
+    SURVEY arrival TT clk: 7947 sinks (19 macro pins), mean 278.6 ps, min 260.1, max 306.9, std 6.7, skew 57.1 ps
+    SURVEY arrival FF clk: 7947 sinks (19 macro pins), mean 226.9 ps, min 211.1, max 252.9, std 6.5, skew 49.8 ps
+
+=================================  ===========================  =====================
+figure                             release 1.1 (survey-1)       rev2-route-1
+=================================  ===========================  =====================
+skew at SS, TT, FF                 73.6, 64.0, 59.5 ps          74.9, 57.1, 49.8 ps
+hold buffers scan / macro / func.  1,871 / 521 / 555            241 / 963 / 409
+clock buffers, dummy loads         549, 69                      717, 156
+routed clock wire                  18,441 um                    17,766 um
+leaf wires over a macro            12                           0
+worst clock slew at TT             45.7 ps (sign-off)           80.6 ps (own leaf script)
+=================================  ===========================  =====================
+
+This tree is the one whose macro pins arrive late, so its SS skew is set
+by ``u_bank_6`` again (405.6 ps), and its macro-input hold buffers are
+nearly twice release 1.1's. The clock slew misses the 60 ps limit on two
+nets, both where the sizing loops made a driver weaker to add delay: the
+macro buffer of ``u_bank_6`` (80.6 ps) and the west region's driver, whose
+net reaches 47.7 um to the region's clock gates (76.1 ps). Every leaf net
+is below 33 ps. Delay added by weakening a driver therefore needs a slew
+bound, or pads in its place, before the next route.
+
+Run rev2-cts-1 had a sorter flip-flop on a leaf 58 um from its buffer, in
+the sparse ungated subtree of the west region (234 sinks over 90 by 130 um),
+and macro buffers beside the pins that hung their wire on tree nets, so the
+west subtree's flip-flops spread over 50 ps. The trunk's padding stepped
+11 ps and rocked between two states. Run rev2-cts-4 fixed the stranded sink
+and keeps the region means within 1.7 ps, and its TT and FF skew are below
+release 1.0's at the same stage, but at SS every macro pin arrives late,
+from 6.3 ps (the weight memory) to 37.8 ps (``u_bank_6``), and that pin
+sets the skew::
+
+    SURVEY arrival SS clk: 7947 sinks (19 macro pins), mean 381.5 ps, min 358.3, max 419.3, std 7.4, skew 75.3 ps
+    SURVEY arrival TT clk: 7947 sinks (19 macro pins), mean 286.0 ps, min 268.4, max 305.7, std 5.7, skew 47.2 ps
+    SURVEY arrival FF clk: 7947 sinks (19 macro pins), mean 231.0 ps, min 216.6, max 248.5, std 5.2, skew 39.6 ps
+
+The flip-flops alone spread less than in release 1.1 (standard deviation
+7.4 ps at SS against 9.8 ps on release 1.1's routed database, run
+survey-1). The macros are late because adjacent levels of the ungated
+subtrees lie 50 to 70 ps apart, more than the macro buffer's sizing can
+bridge.
+
+Run rev2-cts-4's survey (tree stage, estimated wire)::
+
+    SURVEY hold buffers 1379 (repair 1379), 100.5 um2: scan input 201 (130 in array), macro input 817 (623), functional 361 (15), unresolved 0; 52 shared between causes
+    SURVEY clock buffers 717 (BUFx8_ASAP7_75t_L 389, BUFx12_ASAP7_75t_L 211, BUFx4_ASAP7_75t_L 76, ...), 130.5 um2, 488 in the array box; dummy loads 156, 26.2 um2; clock gates 25
+    SURVEY leaf nets 481: widest span 30.8 um (clknet_leaf_0_clknet_ungated_east), farthest reach 19.9 um; span over 25 um 7, reach over 25 um 0; crossing a macro or the keep-out: 6 by pin box, wires not routed
+
+Scan reordering after the tree (``flow/scan_reorder.tcl``) put 7,527 of
+7,978 chain links between flip-flops of one leaf, against 4,118 before, and
+scan-input hold buffers fell to 201 at this stage. Macro-input buffers rose
+to 817, because the macro pins arrive after the flip-flops. Global routing
+of run rev2-cts-4 (449 s) found no overflow (30.5% usage), its repair ended
+at +5.1 ps setup and +10.0 ps hold, and it added 234 hold buffers.
+
+Not checked
+-----------
+
+Sign-off has not run on release 1.2, and the final form of the tree (run
+rev2-cts-7) has not been routed, so the 50 ps target, the slew, the
+hold-buffer targets and the level's power and area goals are not judged on
+a routed database of that form. The
+subtrees' level counts are equal only before the delay sizing, which adds
+up to three levels to small gated subtrees. The clones' delay match with
+the balance buffers was judged at SS only, inside the subtree delay.

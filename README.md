@@ -6,7 +6,7 @@ Bhiwandi-PUW is a neural pileup-weighting engine for a Level-1 trigger correlato
 
 *Release 1.1 (run clean-7): the eight charged banks in two rows and the queue at the west edge, the weight memory in the east, the frontend (orange) in the west half, the network (blue) around the weight memory, the register file (green) south and west of it. Drawn from the final database by `scripts/unit_picture.py`; the routed picture of each release is in its run record.*
 
-**Status.** SIGNOFF PASS for both levels in run clean-7, `make signoff` of commit 08fd879 (release 1.0's stages built from 1a6a460, whose stage inputs are the same) in a build folder started empty on this 15-core machine (12 threads): release 1.0 (`puw_engine`, 28 passed) and release 1.1 (`puw_engine_eco1`, 29 passed, frozen included), with the views and our own checks passing for both. Release 1.1 is made: `signoff run signoff/puw_engine_eco1.toml --release` on that build ended SIGNOFF PASS, 30 passed (`runs/release-1.1.rst`). Release 1.0 stays as made (`runs/release-1.0.rst`).
+**Status.** SIGNOFF PASS for both levels in run clean-7, `make signoff` of commit 08fd879 (release 1.0's stages built from 1a6a460, whose stage inputs are the same) in a build folder started empty on this 15-core machine (12 threads): release 1.0 (`puw_engine`, 28 passed) and release 1.1 (`puw_engine_eco1`, 29 passed, frozen included), with the views and our own checks passing for both. Release 1.1 is made: `signoff run signoff/puw_engine_eco1.toml --release` on that build ended SIGNOFF PASS, 30 passed (`runs/release-1.1.rst`). Release 1.0 stays as made (`runs/release-1.0.rst`). Both were rebuilt from an empty build folder on a new 15-core machine in run rebuild-1 (`make eco1` of commit 7167918), whose final databases give the skew and power-ratio figures of run clean-7 again (`runs/release-1.1-survey.rst`); sign-off was not run again on that build. Release 1.2 (`puw_engine_rev2`) is in work and not signed off.
 
 ## Targets and results
 
@@ -43,6 +43,23 @@ In release 1.0 a core reset that clears the core's acknowledge before the regist
 
 The ECO is a scripted stage on release 1.0's final database. `flow/eco_patch.py` simulates the routed netlist and the resynthesized patched RTL with the same random patterns, takes a register whose data input differs (or whose new cone reaches a new register) as changed, and copies its new cone gate by gate back to nets that the routed netlist already has. `flow/eco1.tcl` applies the patch, removes the gates left without a load, places the new cells in free sites next to their pins with every other cell held, stitches each new flip-flop into the nearest core-domain scan chain, routes the changed nets incrementally, and `flow/eco1_timing.tcl` mends setup and hold by swapping cell flavours only. Release 1.0 has no spare cells, so this is an all-layer ECO. Release 1.0's behaviour is an erratum in the integration notes.
 
+## Release 1.2 (in work)
+
+Release 1.2 is a new layout of release 1.1's function, the level `puw_engine_rev2`, in the same outline and pins, with a clock tree designed region by region to recover clock and hold power and reach the plan's 50 ps skew. It is not signed off and not released: release 1.1 is the shipped design. Release 1.1 was measured first (run survey-1, `runs/release-1.1-survey.rst`): 2,947 hold buffers (1,871 on scan inputs, 521 on macro inputs, 555 functional), 549 clock buffers and 18.4 mm of clock wire, and 4.86 mW of the virus's 28.64 mW of cell power in the clock network. The revision's own targets follow from those figures.
+
+| target of the revision | release 1.1 (survey-1) | release 1.2 so far |
+|---|---|---|
+| core-domain skew at SS, macro pins included | 50 ps (plan); release 1.1 routed: 73.6 ps | 57.4 ps after the tree (run rev2-cts-7), against 63.3 ps for release 1.0's tree at the same stage; 74.9 ps routed with the earlier tree of run rev2-cts-4 (run rev2-route-1) |
+| skew at TT and FF | release 1.1 routed: 64.0 and 59.5 ps | 45.1 and 38.5 ps after the tree (run rev2-cts-7); 57.1 and 49.8 ps routed (run rev2-route-1) |
+| clock slew at TT with no leaf split | 60 ps | 80.6 ps routed (run rev2-route-1), on two drivers that the delay sizing weakened; every leaf below 33 ps |
+| hold buffers on scan inputs, functional | at most 935 and 277 (half of 1,871 and 555) | 200 and 360 after the tree (run rev2-cts-7), 238 and 658 after global route (run rev2-grt-7); 241 and 409 routed (run rev2-route-1) |
+| hold buffers on macro inputs | at most 521 | 580 after the tree (run rev2-cts-7), 773 after global route (run rev2-grt-7); 963 routed with the late macro pins of run rev2-route-1 |
+| leaf nets | at most 25 um, none over a macro or the keep-out | widest 30.8 um, 7 over 25 um; no routed leaf wire over a macro (run rev2-route-1) |
+| virus power, cell area | at most 119.179 mW and 10,422.1 um2 (locked goals) | not yet measured |
+| release 1.2's flow alone | 2 hours on 15 cores | through the tree 1,589 s (run rev2-cts-7, beside other runs); detailed route 1,950 s with no leaf split (run rev2-route-1) |
+
+`make rev2` builds release 1.2 alone in `build/rev2` (stages as release 1.0's, the tree by `flow/rev2_cts.tcl`, no leaf split); the record of the tree's attempts is `runs/rev2-tree.rst`. `make test` runs sign-off's lock and design checks of the level.
+
 ## What is closed
 
 - **Release 1.1:** the core-reset fix as a functional ECO, signed off with its frozen table and goals (`runs/eco1.rst`, `runs/release-1.1.rst`).
@@ -51,6 +68,7 @@ The ECO is a scripted stage on release 1.0's final database. `flow/eco_patch.py`
 
 ## What is open
 
+- **Release 1.2.** The designed tree's final form has been judged at the tree stage only, and an earlier form was routed once. Its routed skew and slew, the hold buffers on macro inputs, the level's power and area goals, a new bump-offset sweep, our checks on its database, `make signoff` with all three levels within 5 hours, the views and the updated model comparison, and its release run are still to come.
 - **Skew target.** The plan's 50 ps is missed at both releases (73.6 ps at SS on release 1.1); see `signoff/pending`.
 - **Leaf split cost.** The leaves stage of release 1.0 spends 1,642 s here (4,824 s on the slower machine of run clean-6) of incremental routing to split one clock leaf net that the tree builder spread across the weight memory. The cause is in the clock tree stage, and fixing it there would change release 1.0's database.
 - **ECO patch by simulation.** `flow/eco_patch.py` proposes changed registers and twin nets from random signatures; only sign-off's equiv proves the result, and our own signature check has the blind spot that run eco1-1 showed (`runs/eco1.rst`).
@@ -67,6 +85,8 @@ The tools come from the machine: OpenROAD-flow-scripts with OpenROAD, Yosys (wit
 | `make test` | the test command (CI): model self-test, case regeneration check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the floorplan check and `signoff run --early` on the placed database |
 | `make final` | release 1.0: the flow to the routed database and GDS in `build/puw_engine` |
 | `make eco1`, `make eco1-only` | release 1.1: the ECO on release 1.0's database (built first, or already built) in `build/eco1` |
+| `make rev2`, `make rev2-cts` | release 1.2: its own stages from the patched RTL in `build/rev2`, through the finished layout or through the tree |
+| `make survey`, `make survey-power` | hold buffers by cause, clock buffers, wire and leaves, sink arrivals at SS, TT and FF, and power by group on a finished database (release 1.1's by default) |
 | `make bench-eco1` | sign-off's lock, design, bench, coverage and mutants on the ECO level's patched copies |
 | `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of release 1.1 in `build/views` |
 | `make signoff` | both releases from a clean checkout, then both levels' whole sign-off runs, the views and our own checks |
