@@ -110,6 +110,29 @@ leaf wires over a macro            12                           0
 worst clock slew at TT             45.7 ps (sign-off)           80.6 ps (own leaf script)
 =================================  ===========================  =====================
 
+Power by group of this layout, from our power check's activity on its final
+netlist (TT, ideal clocks, no parasitics; ``make survey-power``), in mW::
+
+    SURVEY power workload at TT: clock network 3.911 mW, registers 7.198, combinational 5.706, macros 52.514, total 69.325 (standard cells 16.811)
+    SURVEY power virus at TT: clock network 5.955 mW, registers 12.067, combinational 11.320, macros 52.523, total 81.866 (standard cells 29.344)
+
+=====================  ======================  ============
+virus, mW at TT        release 1.1 (survey-1)  rev2-route-1
+=====================  ======================  ============
+clock network          4.861                   5.955
+registers              12.035                  12.067
+combinational          11.743                  11.320
+standard cells         28.641                  29.344
+=====================  ======================  ============
+
+The hold buffers saved (1,334 fewer) take 0.42 mW off the combinational
+group, but the clock network costs 1.09 mW more: 717 clock buffers and 156
+dummy loads against 549 and 69, from leaf clusters of 25 um in place of
+40 um, the pads and the clones. This layout draws more virus power than
+release 1.1, so it could not be released as it stands. Its standard-cell
+area by the flow's report is 10,471.2 um2 against 10,562.1 um2 for release
+1.1 by the same report (sign-off's own area figure was not run).
+
 This tree is the one whose macro pins arrive late, so its SS skew is set
 by ``u_bank_6`` again (405.6 ps), and its macro-input hold buffers are
 nearly twice release 1.1's. The clock slew misses the 60 ps limit on two

@@ -55,7 +55,7 @@ Release 1.2 is a new layout of release 1.1's function, the level `puw_engine_rev
 | hold buffers on scan inputs, functional | at most 935 and 277 (half of 1,871 and 555) | 200 and 360 after the tree (run rev2-cts-7), 238 and 658 after global route (run rev2-grt-7); 241 and 409 routed (run rev2-route-1) |
 | hold buffers on macro inputs | at most 521 | 580 after the tree (run rev2-cts-7), 773 after global route (run rev2-grt-7); 963 routed with the late macro pins of run rev2-route-1 |
 | leaf nets | at most 25 um, none over a macro or the keep-out | widest 30.8 um, 7 over 25 um; no routed leaf wire over a macro (run rev2-route-1) |
-| virus power, cell area | at most 119.179 mW and 10,422.1 um2 (locked goals) | not yet measured |
+| virus power, cell area | at most 119.179 mW and 10,422.1 um2 (locked goals) | not judged by sign-off; our power check's activity gives 29.34 mW of cell power against 28.64 mW for release 1.1, the clock network 5.96 against 4.86 mW, and the flow's cell area 10,471 against 10,562 um2 (run rev2-route-1) |
 | release 1.2's flow alone | 2 hours on 15 cores | through the tree 1,589 s (run rev2-cts-7, beside other runs); detailed route 1,950 s with no leaf split (run rev2-route-1) |
 
 `make rev2` builds release 1.2 alone in `build/rev2` (stages as release 1.0's, the tree by `flow/rev2_cts.tcl`, no leaf split); the record of the tree's attempts is `runs/rev2-tree.rst`. `make test` runs sign-off's lock and design checks of the level.
@@ -68,7 +68,7 @@ Release 1.2 is a new layout of release 1.1's function, the level `puw_engine_rev
 
 ## What is open
 
-- **Release 1.2.** The designed tree's final form has been judged at the tree stage only, and an earlier form was routed once. Its routed skew and slew, the hold buffers on macro inputs, the level's power and area goals, a new bump-offset sweep, our checks on its database, `make signoff` with all three levels within 5 hours, the views and the updated model comparison, and its release run are still to come.
+- **Release 1.2.** The designed tree's final form has been judged at the tree stage only, and an earlier form was routed once. That layout saves hold buffers but spends more in the clock network (717 clock buffers and 156 dummy loads against 549 and 69), so its virus cell power is above release 1.1's, and two drivers weakened for delay break the clock slew limit. Its routed skew and slew, the hold buffers on macro inputs, the level's power and area goals, a new bump-offset sweep, our checks on its database, `make signoff` with all three levels within 5 hours, the views and the updated model comparison, and its release run are still to come.
 - **Skew target.** The plan's 50 ps is missed at both releases (73.6 ps at SS on release 1.1); see `signoff/pending`.
 - **Leaf split cost.** The leaves stage of release 1.0 spends 1,642 s here (4,824 s on the slower machine of run clean-6) of incremental routing to split one clock leaf net that the tree builder spread across the weight memory. The cause is in the clock tree stage, and fixing it there would change release 1.0's database.
 - **ECO patch by simulation.** `flow/eco_patch.py` proposes changed registers and twin nets from random signatures; only sign-off's equiv proves the result, and our own signature check has the blind spot that run eco1-1 showed (`runs/eco1.rst`).
