@@ -175,6 +175,27 @@ to 817, because the macro pins arrive after the flip-flops. Global routing
 of run rev2-cts-4 (449 s) found no overflow (30.5% usage), its repair ended
 at +5.1 ps setup and +10.0 ps hold, and it added 234 hold buffers.
 
+After the swap stage and the finish, run rev2-route-1's final database
+(with its final extraction) reads 53.6 ps at SS, from 336.8 ps
+(``lane[12].product_value[3]``) to 390.4 ps (``odd_group_sums[2][9]``).
+Why the swap stage moves the skew by 21 ps was not traced.
+
+Routed, with the committed tree
+-------------------------------
+
+Run rev2-route-2 took run rev2-cts-7's global-routed database through the
+same steps: detailed route with no violation in 1,598 s, swaps 231 s. On
+its final database our skew script reads 101.4, 88.8 and 86.1 ps at SS, TT
+and FF, over the 80 ps limit, and 104.3 ps at SS before the swaps. The
+latest sink at every corner is ``odd_group_sums[2][9]`` in the array (435.4
+ps at SS, against a mean near 380 ps after the tree), so routing slowed its
+branch by some 35 ps; the cause was not found before this record was
+written. The clock slew is 80.6 ps on the macro buffer of ``u_bank_6`` and
+74.6 ps on the west region's driver, as in run rev2-route-1. Hold buffers on
+the routed database are 235 on scan inputs, 775 on macro inputs and 659
+functional, 17,728 um of clock wire is routed, and no leaf wire crosses a
+macro.
+
 Not checked
 -----------
 
