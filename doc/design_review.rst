@@ -136,7 +136,7 @@ Before design work, concrete cases were worked through the plan with only the re
      - Balancing the trunk at the region drivers leaves each region's subtree depth free: about 3,300 flip-flops in the bank band need more levels than 700 in the east, so two buffer stages (50 to 70 ps at SS) differ before any skew inside a region, and a gated branch through a clock gate clone is 15 to 25 ps slower than an ungated one through a buffer.
      - high
      - Subtrees first, each padded to the depth of the deepest and then sized to its delay; a balance buffer in place of the clone on ungated branches; trunk branches padded until the regions' mean arrivals agree within 5 ps at SS.
-     - skew script by region at SS, TT and FF after the tree (runs rev2-cts-1 to rev2-cts-4 and rev2-try-6: region means within 1.7 ps at SS). Routed once (run rev2-route-2): 101.4 ps at SS, over the limit, from one late array branch.
+     - skew script by region at SS, TT and FF after the tree (runs rev2-cts-1 to rev2-cts-4 and rev2-try-6: region means within 1.7 ps at SS). Routed once (run rev2-route-2): 101.4 ps at SS, over the limit, from one array branch whose tree net crosses the weight memory.
    * - 26
      - Splitting the MAC array north and south of the weight memory into two regions puts its worst setup paths (lane to lane, +5.7 ps at SS) across two trees that only the 50 ps target relates, so 10 ps of late launch gives -4.3 ps.
      - high

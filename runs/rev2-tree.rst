@@ -189,8 +189,13 @@ its final database our skew script reads 101.4, 88.8 and 86.1 ps at SS, TT
 and FF, over the 80 ps limit, and 104.3 ps at SS before the swaps. The
 latest sink at every corner is ``odd_group_sums[2][9]`` in the array (435.4
 ps at SS, against a mean near 380 ps after the tree), so routing slowed its
-branch by some 35 ps; the cause was not found before this record was
-written. The clock slew is 80.6 ps on the macro buffer of ``u_bank_6`` and
+branch by some 35 ps. Its leaf buffer sits at (169.8, 95.9) um, north-east
+of the weight memory, and is fed by a tree buffer of the array's ungated
+subtree at (146.9, 58.6) um, south-west of it: that internal net crosses the
+weight memory (149.0 to 182.2 um by 44.8 to 91.6 um), and the router takes
+it round. The leaf rule covers leaf nets only, so internal tree nets need
+the same rule, or the array's subtrees need the weight memory as an
+obstruction when they are built. The clock slew is 80.6 ps on the macro buffer of ``u_bank_6`` and
 74.6 ps on the west region's driver, as in run rev2-route-1. Hold buffers on
 the routed database are 235 on scan inputs, 775 on macro inputs and 659
 functional, 17,728 um of clock wire is routed, and no leaf wire crosses a

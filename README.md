@@ -49,7 +49,7 @@ Release 1.2 is a new layout of release 1.1's function, the level `puw_engine_rev
 
 | target of the revision | release 1.1 (survey-1) | release 1.2 so far |
 |---|---|---|
-| core-domain skew at SS, macro pins included | 50 ps (plan); release 1.1 routed: 73.6 ps | 57.4 ps after the tree (run rev2-cts-7), against 63.3 ps for release 1.0's tree at the same stage; routed, 101.4 ps with that tree (run rev2-route-2, one array branch 35 ps late, cause not found) and 53.6 ps with the earlier tree of run rev2-cts-4 (run rev2-route-1) |
+| core-domain skew at SS, macro pins included | 50 ps (plan); release 1.1 routed: 73.6 ps | 57.4 ps after the tree (run rev2-cts-7), against 63.3 ps for release 1.0's tree at the same stage; routed, 101.4 ps with that tree (run rev2-route-2, one array branch 35 ps late because a tree net above its leaf crosses the weight memory) and 53.6 ps with the earlier tree of run rev2-cts-4 (run rev2-route-1) |
 | skew at TT and FF | release 1.1 routed: 64.0 and 59.5 ps | 45.1 and 38.5 ps after the tree (run rev2-cts-7); 88.8 and 86.1 ps routed (run rev2-route-2) |
 | clock slew at TT with no leaf split | 60 ps | 80.6 ps routed (runs rev2-route-1 and rev2-route-2), on two drivers that the delay sizing weakened; every leaf below 33 ps |
 | hold buffers on scan inputs, functional | at most 935 and 277 (half of 1,871 and 555) | 200 and 360 after the tree (run rev2-cts-7), 238 and 658 after global route (run rev2-grt-7); 241 and 409 routed (run rev2-route-1) |
@@ -68,7 +68,7 @@ Release 1.2 is a new layout of release 1.1's function, the level `puw_engine_rev
 
 ## What is open
 
-- **Release 1.2.** The designed tree's final form, routed once (run rev2-route-2), misses the 80 ps skew limit on one late array branch whose cause is not found. That layout saves hold buffers but spends more in the clock network (717 clock buffers and 156 dummy loads against 549 and 69), so its virus cell power is above release 1.1's, and two drivers weakened for delay break the clock slew limit. Its routed skew and slew, the hold buffers on macro inputs, the level's power and area goals, a new bump-offset sweep, our checks on its database, `make signoff` with all three levels within 5 hours, the views and the updated model comparison, and its release run are still to come.
+- **Release 1.2.** The designed tree's final form, routed once (run rev2-route-2), misses the 80 ps skew limit on one array branch, 35 ps late because a tree net above its leaf crosses the weight memory, which the leaf rule does not cover. That layout saves hold buffers but spends more in the clock network (717 clock buffers and 156 dummy loads against 549 and 69), so its virus cell power is above release 1.1's, and two drivers weakened for delay break the clock slew limit. Its routed skew and slew, the hold buffers on macro inputs, the level's power and area goals, a new bump-offset sweep, our checks on its database, `make signoff` with all three levels within 5 hours, the views and the updated model comparison, and its release run are still to come.
 - **Skew target.** The plan's 50 ps is missed at both releases (73.6 ps at SS on release 1.1); see `signoff/pending`.
 - **Leaf split cost.** The leaves stage of release 1.0 spends 1,642 s here (4,824 s on the slower machine of run clean-6) of incremental routing to split one clock leaf net that the tree builder spread across the weight memory. The cause is in the clock tree stage, and fixing it there would change release 1.0's database.
 - **ECO patch by simulation.** `flow/eco_patch.py` proposes changed registers and twin nets from random signatures; only sign-off's equiv proves the result, and our own signature check has the blind spot that run eco1-1 showed (`runs/eco1.rst`).
