@@ -196,7 +196,9 @@ weight memory (149.0 to 182.2 um by 44.8 to 91.6 um), and the router takes
 it round. The leaf rule covers leaf nets only, so internal tree nets need
 the same rule, or the array's subtrees need the weight memory as an
 obstruction when they are built. The clock slew is 80.6 ps on the macro buffer of ``u_bank_6`` and
-74.6 ps on the west region's driver, as in run rev2-route-1. Hold buffers on
+74.6 ps on the west region's driver, as in run rev2-route-1. Its virus cell
+power by our power check's activity is 29.405 mW (clock network 5.973 mW),
+again above release 1.1's 28.641 mW. Hold buffers on
 the routed database are 235 on scan inputs, 775 on macro inputs and 659
 functional, 17,728 um of clock wire is routed, and no leaf wire crosses a
 macro.
