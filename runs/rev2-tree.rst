@@ -67,7 +67,10 @@ Its skew at SS is now set by flip-flops, ``weight_byte[21].value[7]`` in the
 array (358.3 ps) and ``total_tag[7]`` in the output layer (401.4 ps), and
 the macro pins lie within 10 ps of their aim but for ``u_bank_0`` (+20 ps
 after a sizing step too far). Keeping each macro buffer's best size is in
-the committed script, whose first run in the flow is run rev2-cts-7. There
+the committed script, whose first run in the flow is run rev2-cts-7. Two
+procedures were then merged or removed without changing the steps, and a
+scratch run of that script (commit 600cce6, run rev2-try-8) gave the same
+tree, macro offsets and 1,140 hold buffers. In run rev2-cts-7
 the macro pins lie within 9.5 ps of their aim, and the hold buffers after the
 tree are 200 on scan inputs, 580 on macro inputs and 360 functional::
 

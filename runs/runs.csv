@@ -62,3 +62,4 @@ rev2-cts-7,2026-12-23,7167918,28,release 1.2 designed tree (committed form) in t
 rev2-route-1,2026-12-23,7167918,28,detailed route of rev2-cts-4's tree (0 violations); routed skew 74.9 ps at SS; clock slew 80.6 ps at TT,,,,0,0,,rev2-tree.rst
 rev2-grt-7,2026-12-23,7167918,28,global route of rev2-cts-7's tree; 0 overflow; 1669 hold buffers (238 scan; 773 macro; 658 functional),5.1,0.0,10.0,0,,,rev2-tree.rst
 rev2-route-2,2026-12-23,7167918,28,detailed route of rev2-cts-7's tree (0 violations); routed skew 101.4 ps at SS (over the limit); clock slew 80.6 ps at TT,,,,0,0,,rev2-tree.rst
+rev2-try-8,2026-12-23,7167918,28,scratch run of the tree script of commit 600cce6 on release 1.2's placed database; same tree as rev2-cts-7 (1140 hold buffers),5.3,,10.0,,,,rev2-tree.rst

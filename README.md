@@ -6,7 +6,7 @@ Bhiwandi-PUW is a neural pileup-weighting engine for a Level-1 trigger correlato
 
 *Release 1.1 (run clean-7): the eight charged banks in two rows and the queue at the west edge, the weight memory in the east, the frontend (orange) in the west half, the network (blue) around the weight memory, the register file (green) south and west of it. Drawn from the final database by `scripts/unit_picture.py`; the routed picture of each release is in its run record.*
 
-**Status.** SIGNOFF PASS for both levels in run clean-7, `make signoff` of commit 08fd879 (release 1.0's stages built from 1a6a460, whose stage inputs are the same) in a build folder started empty on this 15-core machine (12 threads): release 1.0 (`puw_engine`, 28 passed) and release 1.1 (`puw_engine_eco1`, 29 passed, frozen included), with the views and our own checks passing for both. Release 1.1 is made: `signoff run signoff/puw_engine_eco1.toml --release` on that build ended SIGNOFF PASS, 30 passed (`runs/release-1.1.rst`). Release 1.0 stays as made (`runs/release-1.0.rst`). Both were rebuilt from an empty build folder on a new 15-core machine in run rebuild-1 (`make eco1` of commit 7167918), whose final databases give the skew and power-ratio figures of run clean-7 again (`runs/release-1.1-survey.rst`); sign-off was not run again on that build. Release 1.2 (`puw_engine_rev2`) is in work and not signed off.
+**Status.** SIGNOFF PASS for both levels in run clean-7, `make signoff` of commit 08fd879 (release 1.0's stages built from 1a6a460, whose stage inputs are the same) in a build folder started empty on this 15-core machine (12 threads): release 1.0 (`puw_engine`, 28 passed) and release 1.1 (`puw_engine_eco1`, 29 passed, frozen included), with the views and our own checks passing for both. Release 1.1 is made: `signoff run signoff/puw_engine_eco1.toml --release` on that build ended SIGNOFF PASS, 30 passed (`runs/release-1.1.rst`). Release 1.0 stays as made (`runs/release-1.0.rst`). Both were rebuilt from an empty build folder on a new 15-core machine in run rebuild-1 (`make eco1` of commit 7167918), whose final databases give the skew and power-ratio figures of run clean-7 again (`runs/release-1.1-survey.rst`); sign-off was not run again on that build. Release 1.2 (`puw_engine_rev2`) is in work and not signed off; its figures below come from the tree script of commit 600cce6 (run rev2-cts-7 ran it before a change to two unused or repeated procedures, and a scratch run of 600cce6, rev2-try-8, gave the same tree and 1,140 hold buffers) and from runs of the flow's later stages on that database.
 
 ## Targets and results
 
@@ -35,7 +35,7 @@ Figures name the run that made them. Runs are recorded in `runs/` (table `runs/r
 | four-state reset check | no unknown control output | pass | pass on the patched RTL |
 | outline | 3:2, 52% starting utilization | 205.362 x 136.890 um, 55.3% after routing | same outline, 55.4% after the ECO |
 | flow from an empty build folder | under 4.5 h | 2 h 01 min to the final database on 12 threads | ECO 2,556 s more (patch, route, timing, finish) after a 205 s resynthesis |
-| CI (`make test` on a clean clone, empty HOME) | about 20 minutes | pass in 820 s (CI replica of commit 08fd879) | pass in 820 s (CI replica of commit 08fd879) |
+| CI (`make test` on a clean clone, empty HOME) | about 20 minutes | pass in 849 s (CI replica of commit db4aeec, which adds release 1.2's lock and design checks) | pass in 849 s (CI replica of commit db4aeec) |
 
 ## Release 1.1
 
@@ -64,6 +64,7 @@ Release 1.2 is a new layout of release 1.1's function, the level `puw_engine_rev
 
 - **Release 1.1:** the core-reset fix as a functional ECO, signed off with its frozen table and goals (`runs/eco1.rst`, `runs/release-1.1.rst`).
 - **Core reset with a register access in flight:** the sweep runs fail on release 1.0's RTL and pass on the patched one (`runs/eco1-bench.rst`); the outcome is specified in the interface, section Resets; release 1.0's behaviour is an erratum in the integration notes.
+- **Release 1.1 measured for the layout revision:** hold buffers by cause, clock network, leaves, arrivals and power by group, with the revision's targets set from them (runs rebuild-1 and survey-1, `runs/release-1.1-survey.rst`).
 - **Release 1.0 rebuilt:** from an empty build folder in 2 h 01 min on 12 threads, SIGNOFF PASS with the figures of run clean-6 figure for figure (`runs/signoff.csv`).
 
 ## What is open
