@@ -16,7 +16,7 @@ REV2_BUILD = $(REV2)/flow
 REV2_RESULTS = $(REV2_BUILD)/results/asap7/puw_engine/base
 REV2_THREADS ?= 12
 
-REV2_CTS_INPUTS = $(addprefix $(REV2_ROOT)/flow/,rev2_cts.tcl rev2_regions.tcl scan_reorder.tcl) \
+REV2_CTS_INPUTS = $(addprefix $(REV2_ROOT)/flow/,rev2_cts.tcl rev2_regions.tcl rev2_levels.tcl scan_reorder.tcl) \
 	$(addprefix $(REV2_ROOT)/constraints/,flow.sdc common.sdc scan_ports.sdc)
 REV2_FLOW = $(MAKE) --no-print-directory -f $(REV2_ROOT)/flow/flow.mk BUILD=$(REV2_BUILD) \
 	RTL_FILES="$(sort $(wildcard $(REV2_SRC)/rtl/*.sv))" NUM_CORES=$(REV2_THREADS) LEAVES= \
@@ -47,3 +47,24 @@ REV2_CONFIG = signoff/puw_engine_rev2.toml
 .PHONY: rev2-source-checks
 rev2-source-checks: rev2-sources
 	$(SIGNOFF) run $(REV2_CONFIG) -j $(SIGNOFF_CORES) --only lock,design --out build/signoff/rev2-sources
+
+# Release 1.2 signed off alone: the level's flow, sign-off's whole run and our
+# own checks on its databases, the IR maps last since they read the whole
+# run's node voltages. `make signoff` runs the same after the other levels.
+REV2_CHECKS = CHECKS_BUILD=$(REV2_BUILD) CHECKS_OUT=$(REV2_ROOT)/build/checks-rev2 \
+	SKEW_DB=$(REV2_BUILD)/cts.odb ROUTED_DB=$(REV2_RESULTS)/6_final.odb SLVT_DESIGN=$(REV2_RESULTS)/6_final.odb \
+	FOUR_STATE_RTL=$(REV2_SRC)/rtl IR_DIR=$(REV2_ROOT)/build/signoff/puw_engine_rev2/ir
+.PHONY: signoff-rev2 checks-rev2
+checks-rev2:
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) $(REV2_CHECKS)
+
+signoff-rev2: rev2 eco1
+	mkdir -p build/signoff
+	{ $(SIGNOFF) run $(REV2_CONFIG) -j $(SIGNOFF_LEVEL_CORES) --record --out build/signoff/puw_engine_rev2 \
+	    > build/signoff/puw_engine_rev2.log 2>&1; echo $$? > build/signoff/puw_engine_rev2.status; } & \
+	{ $(MAKE) --no-print-directory checks-rev2 > build/checks-rev2.log 2>&1; echo $$? > build/checks-rev2.status; }; \
+	wait; \
+	$(MAKE) --no-print-directory check-ir-map $(REV2_CHECKS) >> build/checks-rev2.log 2>&1 || echo 2 > build/checks-rev2.status
+	@echo "== sign-off, release 1.2"; tail -n 1 build/signoff/puw_engine_rev2.log
+	@echo "== own checks, release 1.2"; grep -E '^(FIGURE|FAIL|PASS|SCAN|FOUR_STATE)' build/checks-rev2.log || true
+	@for status in build/signoff/puw_engine_rev2.status build/checks-rev2.status; do test "$$(cat $$status)" = 0 || exit 1; done

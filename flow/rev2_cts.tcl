@@ -4,7 +4,9 @@
 # balance buffer in its place, and the tree builder builds the subtree below
 # each clone and balance buffer. Subtrees are padded to one depth, the macro
 # clock pins join at their best level, and the trunk from the clk pin is
-# built last and padded until the regions' mean arrivals agree at SS.
+# built last and padded until the regions' mean arrivals agree at SS. The
+# leaves and their drivers are then sized towards the mean arrival, and the
+# macro branches trimmed.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
@@ -161,11 +163,16 @@ dict for {region net} $region_nets {
 detailed_placement
 
 # Subtrees
+# Leaf clusters of up to 30 sinks within 25 um, against release 1.0's 20
+# within 40 um: release 1.1 spent 4.861 mW of virus power in its clock
+# network on 549 buffers, and the first designed tree 5.973 mW on 731
+# (runs survey-1 and rev2-route-2), so the leaves are fewer and fuller.
+set leaf_cluster 30
 set tree_nets [lmap subtree $subtrees {[lindex $subtree 2] getName}]
 lappend tree_nets [[[$block findBTerm reg_clk] getNet] getName]
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $::env(CTS_BUF_LIST) -root_buf [lindex $::env(CTS_BUF_LIST) end] \
-  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter 25 -balance_levels -obstruction_aware -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size $leaf_cluster \
+  -sink_clustering_max_diameter 25 -balance_levels -obstruction_aware -apply_ndr none -dont_use_dummy_load
 detailed_placement
 
 
@@ -279,7 +286,7 @@ proc stage_of {net} {
 # Leaf nets
 # A sink more than 20 um from its leaf buffer, or whose way there crosses a
 # macro or the keep-out, moves to the nearest leaf of its own subtree that
-# has neither fault and fewer than 24 sinks.
+# has neither fault and fewer than four sinks over the cluster size.
 proc crosses {x0 y0 x1 y1} {
   set low_x [expr {min($x0, $x1)}]
   set high_x [expr {max($x0, $x1)}]
@@ -341,7 +348,7 @@ foreach net $leaves {
     set best ""
     foreach other $leaves {
       if {$other eq $net || [dict get $leaf_stage $other] ne [dict get $leaf_stage $net] || [dict get $feeds_tree $other]} continue
-      if {[dict get $leaf_loads $other] >= 24} continue
+      if {[dict get $leaf_loads $other] >= $::leaf_cluster + 4} continue
       lassign [[driver_of $other] getAvgXY] found other_x other_y
       set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
       if {$other_distance > $limit || [crosses $x $y $other_x $other_y]} continue
@@ -410,6 +417,8 @@ dict for {stage sinks} $stranded {
 }
 note "leaf nets: $new_leaves leaf buffers added for sinks that no leaf reached"
 detailed_placement
+
+source [file join [file dirname [info script]] rev2_levels.tcl]
 
 # Macro clock pins
 # Each macro gets a buffer beside its clock pin or pin pair, fed by a small
@@ -507,7 +516,10 @@ foreach branch $macro_branches choice $choices {
 detailed_placement
 
 # Macro buffers sized to the remainder
-set macro_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# No macro buffer is weaker than BUFx4: a BUFx2 on u_bank_6's pins gave 80.6 ps
+# of clock slew at TT once routed (run rev2-route-2). Later delay comes from
+# buffers ahead of the macro buffer.
+set macro_masters {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 for {set round 0} {$round < 4} {incr round} {
   set times [arrivals]
   set changed 0
@@ -545,6 +557,19 @@ proc insert_pad {stage master} {
   $output connect $pad_net
   lassign [$output getAvgXY] found x y
   dict lappend ::pads [$stage getId] [new_buffer $master $name $pad_net $net [list $x $y]]
+}
+
+# A pad ahead of a region driver, between the trunk and the driver's input,
+# so that the driver itself keeps driving its region net
+proc insert_pad_ahead {driver master} {
+  set input [$driver findITerm A]
+  set net [$input getNet]
+  set index [llength [dict get $::pads [$driver getId]]]
+  set pad_net [new_net clknet_pad_[$driver getId]_$index]
+  $input disconnect
+  $input connect $pad_net
+  lassign [$input getAvgXY] found x y
+  dict lappend ::pads [$driver getId] [new_buffer $master clkbuf_pad_[$driver getId]_$index $net $pad_net [list $x $y]]
 }
 
 proc resize {inst step} {
@@ -613,7 +638,13 @@ foreach driver $region_drivers {
 }
 new_buffer BUFx12_ASAP7_75t_L clkbuf_trunk_0 $root_net $trunk_net $pin_location
 set middle_net [new_net clknet_trunk_1]
-new_buffer BUFx12_ASAP7_75t_L clkbuf_trunk_1 $trunk_net $middle_net [centre [lmap driver $region_drivers {$driver findITerm A}]]
+set middle_location [centre [lmap driver $region_drivers {$driver findITerm A}]]
+# A repeater half way: one BUFx12 over the 120 um from the pin gave 84 ps of
+# slew at SS at the middle buffer's input (run rev2-try-10).
+set repeater_net [new_net clknet_trunk_2]
+new_buffer BUFx12_ASAP7_75t_L clkbuf_trunk_2 $trunk_net $repeater_net \
+  [list [expr {([lindex $pin_location 0] + [lindex $middle_location 0]) / 2}] [expr {([lindex $pin_location 1] + [lindex $middle_location 1]) / 2}]]
+new_buffer BUFx12_ASAP7_75t_L clkbuf_trunk_1 $repeater_net $middle_net $middle_location
 foreach driver $region_drivers {
   [$driver findITerm A] connect $middle_net
   dict set pads [$driver getId] {}
@@ -649,15 +680,14 @@ for {set round 0} {$round < 10} {incr round} {
     set region [string range [$driver getName] [string length clkbuf_region_] end]
     set short [expr {$target - [dict get $means $region]}]
     set last [lindex [dict get $pads [$driver getId]] end]
-    if {$short > 14.0} {
-      insert_pad $driver [expr {$short > 22.0 ? "BUFx4_ASAP7_75t_L" : "BUFx12_ASAP7_75t_L"}]
+    # The driver is never made weaker: a weakened west driver gave 74.6 ps of
+    # clock slew at TT once routed (run rev2-route-2), so delay comes from
+    # pads ahead of it.
+    if {$short > 14.0 || ($short > 6.0 && $last eq "")} {
+      insert_pad_ahead $driver [expr {$short > 22.0 ? "BUFx4_ASAP7_75t_L" : "BUFx12_ASAP7_75t_L"}]
       incr changed
     } elseif {$short > 6.0} {
-      if {$last ne ""} {
-        incr changed [resize $last -1]
-      } else {
-        incr changed [resize $driver -1]
-      }
+      incr changed [resize $last -1]
     } elseif {$short < -6.0} {
       if {$last ne ""} {
         incr changed [resize $last 1]
@@ -669,6 +699,8 @@ for {set round 0} {$round < 10} {incr round} {
   if {$changed == 0} break
   detailed_placement
 }
+
+size_to_mean 8
 
 # Macro branches trimmed with the trunk built
 # The pins are aimed 5 ps before the mean of every flip-flop of the core

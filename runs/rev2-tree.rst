@@ -206,6 +206,75 @@ the routed database are 235 on scan inputs, 775 on macro inputs and 659
 functional, 17,728 um of clock wire is routed, and no leaf wire crosses a
 macro.
 
+Second form: upper levels rebuilt, fuller leaves
+-----------------------------------------------
+
+Reading run rev2-route-2's paths at SS with the routed parasitics (stage by
+stage from the ``clk`` pin to the latest and the earliest leaf) against a
+global route of its tree-stage database (``SKEW_WIRES=global`` in our skew
+script, 64.7 ps at SS with the same latest sink as routed): the latest leaf
+hangs on ``clknet_2_3_0_clknet_ungated_array``, a net of the builder's that
+drives 13 leaf buffers and one sink round the weight memory, 191 um once
+routed, whose wire took 50.5 ps routed against 23.3 ps estimated. The
+builder had made the array's ungated subtree of three levels only, with 9 to
+20 leaf buffers on each net of the middle level. The routed leaf wires lie
+mostly on M2 and M3 (9,847 of 11,107 um), since the global router keeps its
+clock layers M4 to M7 for nets above the leaves. The skew figure takes the early analysis
+for the earliest sink and the late one for the latest, and the two differ by
+15 to 20 ps at the sinks on one corner with no derate, from the min and max
+slews through the tree.
+
+So the tree stage (``flow/rev2_levels.tcl``, sourced by
+``flow/rev2_cts.tcl``) now: builds the leaves with clusters of up to 30 sinks
+within 25 um and no dummy loads; takes out every buffer that the builder
+put above the leaves and builds those levels again by splitting each
+subtree's leaf buffers in halves across the longer side of their box, so no
+net above the leaves drives more than four buffers and every leaf of a
+subtree sits at one depth; puts a repeater half way along the trunk from the
+pin (one BUFx12 over 120 um gave 84 ps of slew); pads region drivers ahead of
+their inputs and never weakens them, and keeps macro buffers at BUFx4 or
+stronger (the two weakened drivers gave run rev2-route-2's clock slew); and,
+once the trunk is built, sizes the leaves' drivers and the leaves, one step
+a round, towards the mean arrival of every flip-flop, undoing a leaf step
+that takes its sinks' slew above 45 ps at SS and keeping the round with the
+narrowest spread.
+
+Scratch runs on release 1.2's placed database (4 threads; clock power is
+the clock group of ``report_power`` at TT with the bench-free default
+activity, which reads 5.84 mW on run rev2-cts-7's database and 4.69 mW on
+release 1.1's final one, against 5.973 and 4.861 mW by the survey's
+activity):
+
+===========  =====================================================  ==========  ==========  ==========
+run          change                                                 skew SS,    skew SS,    clock
+                                                                    placement   global      power
+===========  =====================================================  ==========  ==========  ==========
+rev2-cts-7   committed first form                                   57.4 ps     64.7 ps     5.84 mW
+rev2-try-10  levels rebuilt, clusters of 30, leaves sized to their  64.7 ps     69.6 ps     5.10 mW
+             subtree's mean before the pads
+rev2-try-11  as rev2-try-10 with clusters of 20                     73.9 ps     81.2 ps     5.80 mW
+rev2-try-12  as rev2-try-10, trunk repeater, leaves and their       58.8 ps     88.3 ps     5.29 mW
+             drivers sized to the mean of all flip-flops after
+             the trunk
+rev2-try-13  as rev2-try-12 with up to six buffers a net: the       not run     not run     not run
+             flip-flops' late arrivals spread over 60.6 ps after
+             the sizing, against 44.7 ps in rev2-try-12
+===========  =====================================================  ==========  ==========  ==========
+
+Run rev2-try-12's form went into the flow (run rev2-cts-9, 12 threads, the
+same tree: 58.8, 46.1 and 40.2 ps at SS, TT and FF, stage 635 s). Its global
+route (run rev2-grt-9, 443 s) left 1,078 hold buffers: 183 on scan inputs,
+483 on macro inputs and 412 functional, against release 1.1's 1,871, 521
+and 555, so the scan and macro targets are met there and the functional one
+(277) is not; 673 clock buffers, no dummy load; flip-flop arrivals at SS
+with a standard deviation of 4.5 ps (7.4 ps in run rev2-cts-4, 9.8 ps on
+release 1.1's routed database).
+
+The global-route estimate puts run rev2-try-12's binner subtree 55 ps later
+than placement does, most of it on the west region's net (36 ps from the
+region driver to the binner's clock gate, against 6 ps): which of the two
+estimates the router follows is what the routed run decides.
+
 Not checked
 -----------
 

@@ -1,6 +1,8 @@
 # Skew and insertion delay of the core clock at one corner
 #   SKEW_DB=build/puw_engine/cts.odb SKEW_SDC=constraints/func.sdc \
 #     [SKEW_CORNER=TT SKEW_SPEF=x.spef SKEW_LABEL=routed_tt] openroad -exit -no_init scripts/clock_skew.tcl
+#   Without SKEW_SPEF, SKEW_WIRES=global estimates from a global route of the
+#   database and SKEW_WIRES=placement (the default) from placement.
 
 source [file join [file dirname [info script]] asap7_views.tcl]
 
@@ -32,7 +34,17 @@ if {[info exists ::env(SKEW_SPEF)] && $::env(SKEW_SPEF) ne ""} {
     set ::env(PLATFORM_DIR) $platform_dir
   }
   source [file join [file dirname [info script]] .. flow parasitics.tcl]
-  estimate_parasitics -placement
+  # SKEW_WIRES=global routes the database globally, with the flow's layers
+  # and clock rule, and estimates from those routes; else from placement.
+  if {[info exists ::env(SKEW_WIRES)] && $::env(SKEW_WIRES) eq "global"} {
+    source [file join [file dirname [info script]] .. flow route_pre.tcl]
+    global_route
+    estimate_parasitics -global_routing
+  } elseif {[info exists ::env(SKEW_WIRES)] && $::env(SKEW_WIRES) ne "" && $::env(SKEW_WIRES) ne "placement"} {
+    error "SKEW_WIRES is $::env(SKEW_WIRES), not global or placement"
+  } else {
+    estimate_parasitics -placement
+  }
 }
 sta::find_timing
 
