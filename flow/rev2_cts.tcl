@@ -700,6 +700,85 @@ for {set round 0} {$round < 10} {incr round} {
   detailed_placement
 }
 
+# Subtrees trimmed with the trunk built
+# Subtree delays were matched from each stage's input, but the region nets
+# reach their stages at different times: in run rev2-try-12 the binner's
+# leaves in the west region came about 20 ps after the mean and the
+# gather's 20 ps before it. So each subtree's mean arrival is trimmed
+# towards the mean of every flip-flop of the core clock: an early subtree
+# by its pads sized down or one more pad, a late one by its pads sized up or
+# its last pad taken out, and one with no pad by a stronger clock gate or
+# balance buffer.
+set stage_masters(ICG) {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set stage_masters(BUF) $pad_masters
+
+proc remove_pad {stage} {
+  set stage_pads [dict get $::pads [$stage getId]]
+  # The pad next to the stage goes, with the net between them, so that the
+  # stage drives the net below the pad again and the names can be used anew
+  set pad [lindex $stage_pads end]
+  set input_net [[$pad findITerm A] getNet]
+  set output_net [[$pad findITerm Y] getNet]
+  set output [stage_output $stage]
+  odb::dbInst_destroy $pad
+  $output disconnect
+  $output connect $output_net
+  odb::dbNet_destroy $input_net
+  dict set ::pads [$stage getId] [lrange $stage_pads 0 end-1]
+}
+
+proc step_stage {stage step} {
+  set kind [expr {[string match ICG* [[$stage getMaster] getName]] ? "ICG" : "BUF"}]
+  set masters $::stage_masters($kind)
+  set position [lsearch -exact $masters [[$stage getMaster] getName]]
+  set next [expr {$position + $step}]
+  if {$position < 0 || $next < 0 || $next >= [llength $masters]} {
+    return 0
+  }
+  $stage swapMaster [[ord::get_db] findMaster [lindex $masters $next]]
+  return 1
+}
+
+for {set round 0} {$round < 8} {incr round} {
+  set times [arrivals]
+  set flops [lmap {iterm time} $times {expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $time}}]
+  set target [mean $flops]
+  set changed 0
+  set subtree_means {}
+  foreach subtree $subtrees {
+    set stage [lindex $subtree 1]
+    set values {}
+    foreach entry [sinks_below [[stage_output $stage] getNet]] {
+      set iterm [lindex $entry 0]
+      if {![[[$iterm getInst] getMaster] isBlock] && [dict exists $times $iterm]} {
+        lappend values [dict get $times $iterm]
+      }
+    }
+    set short [expr {$target - [mean $values]}]
+    lappend subtree_means [mean $values]
+    set last [lindex [dict get $pads [$stage getId]] end]
+    if {$short > 4.0} {
+      if {$short > 14.0 || $last eq "" || ![resize $last -1]} {
+        insert_pad $stage [expr {$short > 22.0 ? "BUFx4_ASAP7_75t_L" : "BUFx12_ASAP7_75t_L"}]
+      }
+      incr changed
+    } elseif {$short < -4.0} {
+      if {$last ne ""} {
+        if {$short < -14.0 || ![resize $last 1]} {
+          remove_pad $stage
+        }
+        incr changed
+      } else {
+        incr changed [step_stage $stage 1]
+      }
+    }
+  }
+  note [format "subtree trim round %d: subtree means %.1f to %.1f ps, flip-flop mean %.1f ps, %d changed" $round \
+    [tcl::mathfunc::min {*}$subtree_means] [tcl::mathfunc::max {*}$subtree_means] $target $changed]
+  if {$changed == 0} break
+  detailed_placement
+}
+
 size_to_mean 8
 
 # Macro branches trimmed with the trunk built

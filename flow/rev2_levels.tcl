@@ -198,6 +198,29 @@ proc size_to_mean {rounds} {
       dict lappend parents $parent $leaf
     }
   }
+  # Leaves of four sinks or fewer that come more than 15 ps early take a
+  # BUFx2 ahead of them: at BUFx2 such a leaf was still 25 ps early (run
+  # rev2-try-12).
+  set times [arrivals]
+  set target [mean [lmap {iterm time} $times {expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $time}}]]
+  set leaf_pads 0
+  foreach leaf $leaf_list {
+    set sinks [leaf_sinks $leaf]
+    set values [lmap iterm $sinks {expr {[dict exists $times $iterm] ? [dict get $times $iterm] : [continue]}}]
+    if {[llength $sinks] > 4 || [mean $values] - $target > -15.0} continue
+    set input [$leaf findITerm A]
+    set net [$input getNet]
+    set pad_net [new_net clknet_leafpad_$leaf_pads]
+    $input disconnect
+    $input connect $pad_net
+    lassign [$input getAvgXY] found x y
+    new_buffer BUFx2_ASAP7_75t_L clkbuf_leafpad_$leaf_pads $net $pad_net [list $x $y]
+    $leaf swapMaster [$db findMaster BUFx2_ASAP7_75t_L]
+    incr leaf_pads
+  }
+  note "sizing: $leaf_pads early leaves of four sinks or fewer take a BUFx2 ahead"
+  detailed_placement
+
   set best {}
   set best_spread ""
   for {set round 0} {$round < $rounds} {incr round} {

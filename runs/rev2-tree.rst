@@ -272,8 +272,29 @@ release 1.1's routed database).
 
 The global-route estimate puts run rev2-try-12's binner subtree 55 ps later
 than placement does, most of it on the west region's net (36 ps from the
-region driver to the binner's clock gate, against 6 ps): which of the two
-estimates the router follows is what the routed run decides.
+region driver to the binner's clock gate, against 6 ps). The router
+followed the placement estimate: run rev2-route-3 (run rev2-cts-9's tree
+through ``make rev2``: detailed route 1,919 s, swaps 182 s, finish 385 s)
+reads 56.2, 45.7 and 40.8 ps at SS, TT and FF on its final database with its
+final extraction, against 101.4, 88.8 and 86.1 ps for run rev2-route-2 and
+73.6, 64.0 and 59.5 ps for release 1.1. The earliest sink at SS is in the
+frontend (``g_lane[0]``) and the latest in the array (``hidden[7][5]``).
+
+In run rev2-try-12 the subtrees' means still spread over some 40 ps once the
+trunk was built (the binner's leaves all late, at BUFx16f, the gather's all
+early), since their delays were matched from each stage's input and the
+region nets reach the stages at different times, and two stray leaves of
+one and two sinks stayed 25 ps early at BUFx2. So after the trunk each
+subtree's mean arrival is trimmed towards the mean of every flip-flop (pads
+sized or added, the last pad taken out, or a stronger clock gate or balance
+buffer where there is no pad), and leaves of four sinks or fewer that are
+more than 15 ps early take a BUFx2 ahead of them, before the sizing. Scratch
+run rev2-try-15 (rev2-try-14 stopped on a pad removal that destroyed the
+subtree's own net): 51.1, 39.4 and 34.7 ps at SS, TT and FF with placement
+parasitics, 49.2 ps at SS from a global route, flip-flops' late arrivals
+31.6 ps wide after the sizing, clock group 5.11 mW. The trim itself does not
+settle: its eight rounds swing the subtree means between 385 and 418 ps,
+and the sizing after it does the rest.
 
 Not checked
 -----------
