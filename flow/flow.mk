@@ -27,22 +27,34 @@ STAMPS = $(BUILD)/stamps
 # assigns DONT_USE_CELLS itself, so the whole list goes on the command line.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# A level that keeps another's pins gives their placement as PINS (a Tcl
+# file of place_pin commands). flow/pins_keep.tcl puts them there once the
+# pin placer has run, before the placement that follows it. (Given to the
+# floorplan as FOOTPRINT_TCL, the pins were fixed, and the pin placer of the
+# placement stage, which ORFS runs all the same, stopped on them.)
+PINS ?=
+
 ORFS = $(MAKE) --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) \
-	PUW_RTL_FILES="$(RTL_FILES)" PUW_CONSTRAINTS=$(CONSTRAINTS) DONT_USE_CELLS="$(DONT_USE)"
+	PUW_RTL_FILES="$(RTL_FILES)" PUW_CONSTRAINTS=$(CONSTRAINTS) DONT_USE_CELLS="$(DONT_USE)" \
+	$(if $(PINS),POST_IO_PLACEMENT_TCL=$(ROOT)/flow/pins_keep.tcl PUW_PINS=$(PINS))
 
 # Stage inputs besides the stage before
 SETTINGS = $(ROOT)/flow/config.mk
 SDC = $(addprefix $(CONSTRAINTS)/,flow.sdc common.sdc scan_ports.sdc)
 SYNTH_INPUTS = $(RTL_FILES) $(ROOT)/flow/synth_canonicalize.tcl
 FLOORPLAN_INPUTS = $(SDC) $(addprefix $(ROOT)/flow/,floorplan.tcl scan_swap.tcl macros.tcl keepout.tcl pdn.tcl parasitics.tcl)
-PLACE_INPUTS = $(addprefix $(ROOT)/flow/,pins.tcl scan_stitch.tcl)
+PLACE_INPUTS = $(addprefix $(ROOT)/flow/,pins.tcl scan_stitch.tcl) $(if $(PINS),$(PINS) $(ROOT)/flow/pins_keep.tcl)
 CTS_INPUTS ?= $(addprefix $(ROOT)/flow/,cts_pre.tcl cts_post.tcl) $(SDC)
 GRT_INPUTS = $(addprefix $(ROOT)/flow/,route_pre.tcl route_layers.tcl)
 ROUTE_INPUTS =
 LEAVES_INPUTS = $(addprefix $(ROOT)/flow/,eco_extract.tcl eco_leaves.tcl eco_procs.tcl route_layers.tcl)
 ECO_INPUTS = $(addprefix $(ROOT)/flow/,eco_extract.tcl eco_procs.tcl eco.tcl)
 FINAL_INPUTS = $(ROOT)/flow/final_post.tcl
+# A level may add a stage of its own on the ECO's database before the
+# finish (POWER_RUN, ORFS targets; its result is 5_4_power.odb).
+POWER_RUN ?=
+POWER_INPUTS ?=
 
 # Synthesis reads only the clock period from the SDC, and that is set in
 # config.mk. The constraints are an input of the floorplan instead, which puts
@@ -101,7 +113,8 @@ $(eval $(call stage,grt,cts,$(GRT_INPUTS),do-5_1_grt,5_1_grt.odb,grt.odb))
 $(eval $(call stage,route,grt,$(ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,route.odb))
 $(eval $(call stage,leaves,route,$(LEAVES_INPUTS),$(LEAVES_RUN),5_4_leaves.odb,leaves.odb,$(LEAVES_PREPARE)))
 $(eval $(call stage,eco,$(if $(LEAVES),leaves,route),$(ECO_INPUTS),$(ECO_RUN),5_4_eco.odb,eco.odb,$(ECO_PREPARE)))
-$(eval $(call stage,final,eco,$(FINAL_INPUTS),do-finish do-gds,6_final.odb,final.odb))
+$(if $(POWER_RUN),$(eval $(call stage,power,eco,$(POWER_INPUTS),$(POWER_RUN),5_4_power.odb,power.odb)))
+$(eval $(call stage,final,$(if $(POWER_RUN),power,eco),$(FINAL_INPUTS),do-finish do-gds,6_final.odb,final.odb))
 
 .PHONY: clean-stamps
 clean-stamps:

@@ -7,7 +7,7 @@ case $2 in
   floorplan) heading="Floorplan" ;;
   place|legalize) heading="Placement" ;;
   cts) heading="Clock tree" ;;
-  grt|route|leaves|eco) heading="Routing" ;;
+  grt|route|leaves|eco|power) heading="Routing" ;;
   final) heading="Finishing" ;;
   *) echo "settings.sh: unknown stage $2" >&2; exit 1 ;;
 esac
