@@ -165,12 +165,13 @@ virus: $(if $(filter $(RESULTS)/6_final.v,$(VIRUS_NETLIST)),final)
 	scripts/virus.sh $(VIRUS_NETLIST) $(VIRUS_OUT)
 
 # Whole sign-off
-# Both levels' whole runs, the views and our own checks run side by side, each
-# to its end, and the summary then gives each verdict, so one failure does
-# not hide the others. The IR maps read the whole runs' node voltages, so
+# Release 1.0 and its ECO are built, then release 1.2, so that one detailed
+# route runs at a time. The three levels' whole runs, the views and our own
+# checks then run side by side, each to its end, and the summary gives each
+# verdict, so one failure does not hide the others. The IR maps read the whole runs' node voltages, so
 # they come last. The whole runs write their figures to runs/signoff.csv
 # (--record), which is committed with the run record.
-SIGNOFF_LEVEL_CORES ?= 5
+SIGNOFF_LEVEL_CORES ?= 4
 SIGNOFF_CHECKS = $(filter-out check-ir-map,$(CHECK_TARGETS))
 ECO1_CHECKS = CHECKS_BUILD=$(ECO1_FLOW) CHECKS_OUT=$(abspath build/checks-eco1) \
 	ROUTED_DB=$(ECO1_RESULTS)/6_final.odb SLVT_DESIGN=$(ECO1_RESULTS)/6_final.odb \
@@ -183,7 +184,11 @@ checks-eco1:
 	$(MAKE) --no-print-directory -k $(ECO1_SIGNOFF_CHECKS) eco1-patch-check eco1-patch-check-case check-ir-map $(ECO1_CHECKS)
 
 signoff: eco1
+	$(MAKE) --no-print-directory rev2
 	mkdir -p build/signoff
+	{ $(SIGNOFF) run $(REV2_CONFIG) -j $(SIGNOFF_LEVEL_CORES) --record --out build/signoff/puw_engine_rev2 \
+	    > build/signoff/puw_engine_rev2.log 2>&1; echo $$? > build/signoff/puw_engine_rev2.status; } & \
+	{ $(MAKE) --no-print-directory checks-rev2 > build/checks-rev2.log 2>&1; echo $$? > build/checks-rev2.status; } & \
 	{ $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_LEVEL_CORES) --record --out build/signoff/puw_engine > build/signoff/puw_engine.log 2>&1; \
 	  echo $$? > build/signoff/puw_engine.status; } & \
 	{ $(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_LEVEL_CORES) --record --out build/signoff/puw_engine_eco1 > build/signoff/puw_engine_eco1.log 2>&1; \
@@ -195,14 +200,18 @@ signoff: eco1
 	  echo $$? > build/checks-eco1.status; }; \
 	wait; \
 	$(MAKE) --no-print-directory check-ir-map >> build/checks.log 2>&1 || echo 2 > build/checks.status; \
-	$(MAKE) --no-print-directory check-ir-map $(ECO1_CHECKS) >> build/checks-eco1.log 2>&1 || echo 2 > build/checks-eco1.status
+	$(MAKE) --no-print-directory check-ir-map $(ECO1_CHECKS) >> build/checks-eco1.log 2>&1 || echo 2 > build/checks-eco1.status; \
+	$(MAKE) --no-print-directory check-ir-map $(REV2_CHECKS) >> build/checks-rev2.log 2>&1 || echo 2 > build/checks-rev2.status
 	@echo "== sign-off, release 1.0"; tail -n 1 build/signoff/puw_engine.log
 	@echo "== sign-off, ECO level"; tail -n 1 build/signoff/puw_engine_eco1.log
 	@echo "== views: exit status $$(cat build/views.status)"; ls build/views 2>/dev/null || true
 	@echo "== own checks, release 1.0"; grep -E '^(FIGURE|FAIL|PASS|SCAN|FOUR_STATE)' build/checks.log || true
 	@echo "== own checks, ECO level"; grep -E '^(FIGURE|FAIL|PASS|SCAN|FOUR_STATE)' build/checks-eco1.log || true
+	@echo "== sign-off, release 1.2"; tail -n 1 build/signoff/puw_engine_rev2.log
+	@echo "== own checks, release 1.2"; grep -E '^(FIGURE|FAIL|PASS|SCAN|FOUR_STATE)' build/checks-rev2.log || true
 	@for status in build/signoff/puw_engine.status build/signoff/puw_engine_eco1.status build/views.status \
-	  build/checks.status build/checks-eco1.status; do test "$$(cat $$status)" = 0 || exit 1; done
+	  build/checks.status build/checks-eco1.status build/signoff/puw_engine_rev2.status build/checks-rev2.status; do \
+	  test "$$(cat $$status)" = 0 || exit 1; done
 
 # Maps of where routing is tight: congestion at global route and the router's
 # violations after a pass (ROUTE_PASS, written with -drc_report_iter_step 1)

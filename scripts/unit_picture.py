@@ -1,6 +1,10 @@
 """Floorplan picture with standard cells coloured by top-level unit.
 
-    openroad -python -no_init -exit scripts/unit_picture.py -- DB OUT.png
+    openroad -python -no_init -exit scripts/unit_picture.py -- DB OUT.png [--clock]
+
+With --clock, release 1.2's clock regions (found from the macros as in
+flow/rev2_regions.tcl) are outlined and the trunk and region nets of the
+clock tree are drawn from each driver to its loads.
 """
 
 import argparse
@@ -32,7 +36,8 @@ def to_box(rect):
 parser = argparse.ArgumentParser()
 parser.add_argument("database")
 parser.add_argument("out")
-args = parser.parse_args()
+parser.add_argument("--clock", action="store_true", help="draw the clock regions and the trunk")
+args = parser.parse_args([arg for arg in sys.argv[1:] if arg != "--"])
 
 # Database
 if not os.path.isfile(args.database):
@@ -137,6 +142,50 @@ for inst, halo in zip(macros, halos):
 for box in keepouts:
     top.shapes(keepout_layer).insert(box)
 
+# Clock regions and trunk
+# The regions as flow/rev2_regions.tcl finds them: west up to the banks' east
+# edge, south below the south banks' top and west of the weight memory, the
+# array between them, and east of the weight memory.
+region_layer = layer(0x0000c0, 1, 3)
+trunk_layer = layer(0x000000)
+clock_entries = []
+if args.clock:
+    banks = [to_box(inst.getBBox()) for inst in macros if inst.getMaster().getName() == "fakeregfile_128x64"]
+    weights = [to_box(inst.getBBox()) for inst in macros if inst.getMaster().getName().startswith("fakeram7_")]
+    if len(banks) != 8 or len(weights) != 1:
+        fail("clock regions need eight banks and the weight memory")
+    core = to_box(block.getCoreArea())
+    band_east = max(box.right for box in banks)
+    south_top = max(box.top for box in banks if box.bottom - core.bottom < core.top - box.top)
+    memory = weights[0]
+    regions = {"west": kdb.Box(core.left, core.bottom, band_east, core.top),
+               "south": kdb.Box(band_east, core.bottom, memory.left, south_top),
+               "array": kdb.Box(band_east, south_top, memory.right, core.top),
+               "east": kdb.Box(memory.right, core.bottom, core.right, core.top)}
+    for name, box in regions.items():
+        top.shapes(region_layer).insert(box)
+        text = kdb.Text(name, kdb.Trans(box.left + round(2 * units_per_um), box.top - round(3 * units_per_um)))
+        text.size = round(3.4 * units_per_um)
+        top.shapes(text_layer).insert(text)
+    trunk_nets = 0
+    for net in block.getNets():
+        if not re.match(r"clknet_(trunk|region)_", net.getName()):
+            continue
+        ends = [(iterm, iterm.getAvgXY()) for iterm in net.getITerms()]
+        drivers = [xy for iterm, xy in ends if iterm.isOutputSignal()]
+        if not drivers:
+            continue
+        x0, y0 = drivers[0][1], drivers[0][2]
+        for iterm, (found, x, y) in ends:
+            if iterm.isOutputSignal():
+                continue
+            path = kdb.Path([kdb.Point(x0, y0), kdb.Point(x0, y), kdb.Point(x, y)], round(0.8 * units_per_um))
+            top.shapes(trunk_layer).insert(path)
+        trunk_nets += 1
+    if trunk_nets == 0:
+        fail("no clknet_trunk_ or clknet_region_ net in the database")
+    clock_entries = [("clock region", "4", region_layer), ("trunk and region nets, driver to loads", str(trunk_nets), trunk_layer)]
+
 # Legend
 # The view marks every text origin with a dot, so the origin sits on the
 # swatch's edge and leading spaces move the name clear of it.
@@ -144,8 +193,14 @@ sources = sorted(set().union(*keepouts.values()), key=lambda source: (source != 
 entries = [(name, f"{len(cells[name]):,}", unit_layers[name]) for name in units + [TOP_LEVEL]]
 entries += [("macro", str(len(macros)), macro_layer), ("macro halo (row cut)", "", halo_layer),
             (f"keep-out ({', '.join(sources)})", "", keepout_layer)]
+if clock_entries:
+    # on a row of their own
+    entries += [None] * (-len(entries) % 3) + clock_entries
 swatch = round(2.4 * units_per_um)
-for position, (name, count, index) in enumerate(entries):
+for position, entry in enumerate(entries):
+    if entry is None:
+        continue
+    name, count, index = entry
     x = die.left + (position % 3) * (die.width() // 3)
     y = die.bottom - round((3.0 + 4.0 * (position // 3 + 1)) * units_per_um)
     top.shapes(index).insert(kdb.Box(x, y, x + swatch, y + swatch))
@@ -181,5 +236,5 @@ height = round(WIDTH * area.height() / area.width())
 view.save_image_with_options(args.out, WIDTH, height, 0, 2, 0, area, False)
 
 print(f"unit_picture: {args.out} ({WIDTH} x {height} px)")
-for name, count, index in entries:
+for name, count, index in filter(None, entries):
     print(f"  {name:<40} {count}")
