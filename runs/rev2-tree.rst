@@ -296,6 +296,31 @@ parasitics, 49.2 ps at SS from a global route, flip-flops' late arrivals
 settle: its eight rounds swing the subtree means between 385 and 418 ps,
 and the sizing after it does the rest.
 
+Third form routed and signed off once (run rev2-route-4)
+--------------------------------------------------------
+
+``make rev2`` of commit ddaadd1's flow (release 1.1's pins, the subtree
+trim, the leakage recovery stage): tree 820 s, global route 705 s, detailed
+route 2,110 s with no violation, ECO 293 s, leakage recovery 157 s (18,482
+combinational SLVT cells to LVT, setup 11.4 ps at SS), finish 384 s. On the
+final database with its final extraction our skew script reads 48.5, 42.5
+and 43.0 ps at SS, TT and FF, within the plan's 50 ps (release 1.1: 73.6,
+64.0, 59.5 ps). The survey: 1,330 hold buffers (214 scan, 692 macro input,
+424 functional), 664 clock buffers, no dummy load, 18,269 um of clock wire,
+no routed leaf wire over a macro, 11 leaf nets wider than 25 um (widest
+28.9 um).
+
+``signoff run signoff/puw_engine_rev2.toml -j 10`` on that build (without
+--record): SIGNOFF FAIL, 28 passed; frozen passes (pins kept), goals pass
+(power 118.92 mW against 119.179, cell area 10,284 um2 against 10,422.1),
+setup +11.4 ps, hold +3.2 ps. Failed: electrical, with 15 data pins in the
+binner over the 320 ps slew limit at SS (worst 335.2 ps,
+``u_frontend/u_binner/_07630_/B``), which the leakage recovery's slower
+LVT drivers cause, since the recovery checks setup and not slew; and record
+(the run was made without --record). Open: macro-input hold buffers (692)
+over their bound of 521 and functional ones (424) over 277; the slew misses
+need the recovery to keep a driver's slew, then the level is run again.
+
 Not checked
 -----------
 
