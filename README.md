@@ -69,6 +69,7 @@ Release 1.2 is a new layout of release 1.1's function, the level `puw_engine_rev
 
 ## What is open
 
+- **Release 1.2, latest run (rev2-route-4, `runs/rev2-tree.rst`).** The third form of the tree, with release 1.1's pins and a leakage recovery after the ECO, routes at 48.5, 42.5 and 43.0 ps of skew at SS, TT and FF (our skew script), and sign-off passes 28 checks, frozen and the power and area goals among them (118.92 mW, 10,284 um2), but fails electrical on 15 binner pins over the 320 ps slew limit at SS that the recovery's LVT swaps cause; the recovery must also keep slew, then the level runs again with --record. The notes below on earlier runs stay as recorded.
 - **Release 1.2.** The designed tree's final form, routed once (run rev2-route-2), misses the 80 ps skew limit on one array branch, 35 ps late because a tree net above its leaf crosses the weight memory, which the leaf rule does not cover. That layout saves hold buffers but spends more in the clock network (717 clock buffers and 156 dummy loads against 549 and 69), so its virus cell power is above release 1.1's, and two drivers weakened for delay break the clock slew limit. Its routed skew and slew, the hold buffers on macro inputs, the level's power and area goals, a new bump-offset sweep, our checks on its database, `make signoff` with all three levels within 5 hours, the views and the updated model comparison, and its release run are still to come.
 - **Skew target.** The plan's 50 ps is missed at both releases (73.6 ps at SS on release 1.1); see `signoff/pending`.
 - **Leaf split cost.** The leaves stage of release 1.0 spends 1,642 s here (4,824 s on the slower machine of run clean-6) of incremental routing to split one clock leaf net that the tree builder spread across the weight memory. The cause is in the clock tree stage, and fixing it there would change release 1.0's database.
