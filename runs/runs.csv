@@ -63,3 +63,12 @@ rev2-route-1,2026-12-23,7167918,28,detailed route of rev2-cts-4's tree (0 violat
 rev2-grt-7,2026-12-23,7167918,28,global route of rev2-cts-7's tree; 0 overflow; 1669 hold buffers (238 scan; 773 macro; 658 functional),5.1,0.0,10.0,0,,,rev2-tree.rst
 rev2-route-2,2026-12-23,7167918,28,detailed route of rev2-cts-7's tree (0 violations); routed skew 101.4 ps at SS (over the limit); clock slew 80.6 ps at TT,,,,0,0,,rev2-tree.rst
 rev2-try-8,2026-12-23,7167918,28,scratch run of the tree script of commit 600cce6 on release 1.2's placed database; same tree as rev2-cts-7 (1140 hold buffers),5.3,,10.0,,,,rev2-tree.rst
+rev2-try-10,2026-12-23,7167918,28,scratch tree run: upper levels rebuilt (four buffers a net); clusters of 30; no dummy loads; skew 64.7 ps at SS (placement),,,,,,,rev2-tree.rst
+rev2-try-11,2026-12-23,7167918,28,scratch tree run: as rev2-try-10 with clusters of 20; skew 73.9 ps at SS (placement),,,,,,,rev2-tree.rst
+rev2-try-12,2026-12-23,7167918,28,scratch tree run: as rev2-try-10 with trunk repeater and leaves sized to the mean after the trunk; skew 58.8 ps at SS (placement) and 88.3 ps (global route),,,,,,,rev2-tree.rst
+rev2-try-13,2026-12-23,7167918,28,scratch tree run: as rev2-try-12 with six buffers a net; flip-flops 60.6 ps wide after sizing,,,,,,,rev2-tree.rst
+rev2-cts-9,2026-12-23,7167918,28,release 1.2 tree of rev2-try-12 in the flow (12 threads); skew 58.8/46.1/40.2 ps at SS/TT/FF,5.1,,10.0,,,,rev2-tree.rst
+rev2-grt-9,2026-12-23,7167918,28,global route of rev2-cts-9; 1078 hold buffers (183 scan; 483 macro; 412 functional); 673 clock buffers,,,,0,,,rev2-tree.rst
+rev2-route-3,2026-12-23,7167918,28,release 1.2 second form (rev2-cts-9) through make rev2; routed skew 56.2/45.7/40.8 ps at SS/TT/FF,,,,,,,rev2-tree.rst
+rev2-try-15,2026-12-23,7167918,28,scratch tree run: subtrees trimmed to the flip-flop mean after the trunk; early small leaves padded; skew 51.1/39.4/34.7 ps (placement) and 49.2 ps at SS (global route),,,,,,,rev2-tree.rst
+rev2-route-4,2026-12-24,7167918,28,release 1.2 third form (pins kept; subtree trim; leakage recovery) through make rev2; routed skew 48.5/42.5/43.0 ps at SS/TT/FF; sign-off 28 passed; fails electrical (15 slew pins at SS) and record,11.4,0.0,3.2,0,0,10284,rev2-tree.rst

@@ -6,7 +6,7 @@ Bhiwandi-PUW is a neural pileup-weighting engine for a Level-1 trigger correlato
 
 *Release 1.1 (run clean-7): the eight charged banks in two rows and the queue at the west edge, the weight memory in the east, the frontend (orange) in the west half, the network (blue) around the weight memory, the register file (green) south and west of it. Drawn from the final database by `scripts/unit_picture.py`; the routed picture of each release is in its run record.*
 
-**Status.** SIGNOFF PASS for both levels in run clean-7, `make signoff` of commit 08fd879 (release 1.0's stages built from 1a6a460, whose stage inputs are the same) in a build folder started empty on this 15-core machine (12 threads): release 1.0 (`puw_engine`, 28 passed) and release 1.1 (`puw_engine_eco1`, 29 passed, frozen included), with the views and our own checks passing for both. Release 1.1 is made: `signoff run signoff/puw_engine_eco1.toml --release` on that build ended SIGNOFF PASS, 30 passed (`runs/release-1.1.rst`). Release 1.0 stays as made (`runs/release-1.0.rst`). Both were rebuilt from an empty build folder on a new 15-core machine in run rebuild-1 (`make eco1` of commit 7167918), whose final databases give the skew and power-ratio figures of run clean-7 again (`runs/release-1.1-survey.rst`); sign-off was not run again on that build. Release 1.2 (`puw_engine_rev2`) is in work and not signed off; its figures below come from the tree script of commit 600cce6 (run rev2-cts-7 ran it before a change to two unused or repeated procedures, and a scratch run of 600cce6, rev2-try-8, gave the same tree and 1,140 hold buffers) and from runs of the flow's later stages on that database.
+**Status.** SIGNOFF PASS for both levels in run clean-7, `make signoff` of commit 08fd879 (release 1.0's stages built from 1a6a460, whose stage inputs are the same) in a build folder started empty on this 15-core machine (12 threads): release 1.0 (`puw_engine`, 28 passed) and release 1.1 (`puw_engine_eco1`, 29 passed, frozen included), with the views and our own checks passing for both. Release 1.1 is made: `signoff run signoff/puw_engine_eco1.toml --release` on that build ended SIGNOFF PASS, 30 passed (`runs/release-1.1.rst`). Release 1.0 stays as made (`runs/release-1.0.rst`). Both were rebuilt from an empty build folder on a new 15-core machine in run rebuild-1 (`make eco1` of commit 7167918), whose final databases give the skew and power-ratio figures of run clean-7 again (`runs/release-1.1-survey.rst`); sign-off was not run again on that build. Release 1.2 (`puw_engine_rev2`) is in work and not signed off: its figures below come from run rev2-route-4, `make rev2` of commit ddaadd1's flow (the tree of bdf4760, release 1.1's pins, the leakage recovery stage), whose sign-off run (not recorded) passed 28 checks and failed electrical (15 slew pins at SS) and record.
 
 ## Targets and results
 
@@ -47,16 +47,19 @@ The ECO is a scripted stage on release 1.0's final database. `flow/eco_patch.py`
 
 Release 1.2 is a new layout of release 1.1's function, the level `puw_engine_rev2`, in the same outline and pins, with a clock tree designed region by region to recover clock and hold power and reach the plan's 50 ps skew. It is not signed off and not released: release 1.1 is the shipped design. Release 1.1 was measured first (run survey-1, `runs/release-1.1-survey.rst`): 2,947 hold buffers (1,871 on scan inputs, 521 on macro inputs, 555 functional), 549 clock buffers and 18.4 mm of clock wire, and 4.86 mW of the virus's 28.64 mW of cell power in the clock network. The revision's own targets follow from those figures.
 
-| target of the revision | release 1.1 (survey-1) | release 1.2 so far |
+| target of the revision | release 1.1 (survey-1) | release 1.2, run rev2-route-4 (routed) |
 |---|---|---|
-| core-domain skew at SS, macro pins included | 50 ps (plan); release 1.1 routed: 73.6 ps | 57.4 ps after the tree (run rev2-cts-7), against 63.3 ps for release 1.0's tree at the same stage; routed, 101.4 ps with that tree (run rev2-route-2, one array branch 35 ps late because a tree net above its leaf crosses the weight memory) and 53.6 ps with the earlier tree of run rev2-cts-4 (run rev2-route-1) |
-| skew at TT and FF | release 1.1 routed: 64.0 and 59.5 ps | 45.1 and 38.5 ps after the tree (run rev2-cts-7); 88.8 and 86.1 ps routed (run rev2-route-2) |
-| clock slew at TT with no leaf split | 60 ps | 80.6 ps routed (runs rev2-route-1 and rev2-route-2), on two drivers that the delay sizing weakened; every leaf below 33 ps |
-| hold buffers on scan inputs, functional | at most 935 and 277 (half of 1,871 and 555) | 200 and 360 after the tree (run rev2-cts-7), 238 and 658 after global route (run rev2-grt-7); 241 and 409 routed (run rev2-route-1) |
-| hold buffers on macro inputs | at most 521 | 580 after the tree (run rev2-cts-7), 773 after global route (run rev2-grt-7); 963 routed with the late macro pins of run rev2-route-1 |
-| leaf nets | at most 25 um, none over a macro or the keep-out | widest 30.8 um, 7 over 25 um; no routed leaf wire over a macro (run rev2-route-1) |
-| virus power, cell area | at most 119.179 mW and 10,422.1 um2 (locked goals) | not judged by sign-off; our power check's activity gives 29.34 mW of cell power against 28.64 mW for release 1.1, the clock network 5.96 against 4.86 mW, and the flow's cell area 10,471 against 10,562 um2 (run rev2-route-1) |
-| release 1.2's flow alone | 2 hours on 15 cores | through the tree 1,589 s (run rev2-cts-7, beside other runs); detailed route 1,950 s with no leaf split (run rev2-route-1) |
+| core-domain skew at SS, macro pins included | 50 ps (plan); release 1.1: 73.6 ps | 48.5 ps (our skew script); met, not yet signed off |
+| skew at TT and FF | release 1.1: 64.0 and 59.5 ps | 42.5 and 43.0 ps |
+| clock slew at TT with no leaf split | 60 ps | clock slew figure not read from this run; sign-off's electrical check failed only its three data-slew items (15 pins at SS, 335.2 ps against 320 ps, after the leakage recovery) |
+| hold buffers on scan inputs, functional | at most 935 and 277 | 214 (met) and 424 (missed) |
+| hold buffers on macro inputs | at most 521 | 692 (missed) |
+| leaf nets | at most 25 um, none over a macro or the keep-out | widest 28.9 um, 11 over 25 um; no routed leaf wire over a macro |
+| virus power, cell area | at most 119.179 mW and 10,422.1 um2 (locked goals) | 118.92 mW and 10,284 um2 by sign-off's goals check (pass) |
+| clock buffers | 549 and 69 dummy loads | 664, no dummy load |
+| release 1.2's flow alone | 2 hours on 15 cores | about 95 minutes from the floorplan on 12 threads (floorplan 137 s, placement 400, legalization 258, tree 820, global route 705, detailed route 2,110, ECO 293, leakage recovery 157, finish 384 s) |
+
+Earlier forms: run rev2-route-2 (first designed tree) 101.4 ps at SS; run rev2-route-3 (levels rebuilt) 56.2 ps, failing frozen (pins moved) and the power goal (119.46 mW). Records: `runs/rev2-tree.rst`.
 
 `make rev2` builds release 1.2 alone in `build/rev2` (stages as release 1.0's, the tree by `flow/rev2_cts.tcl`, no leaf split); the record of the tree's attempts is `runs/rev2-tree.rst`. `make test` runs sign-off's lock and design checks of the level.
 
