@@ -165,8 +165,10 @@ virus: $(if $(filter $(RESULTS)/6_final.v,$(VIRUS_NETLIST)),final)
 	scripts/virus.sh $(VIRUS_NETLIST) $(VIRUS_OUT)
 
 # Whole sign-off
-# Release 1.0 and its ECO are built, then release 1.2, so that one detailed
-# route runs at a time. The three levels' whole runs, the views and our own
+# Release 1.2's stages up to global route run beside release 1.0's flow and
+# its ECO (release 1.2 starts from its own synthesis and needs nothing of
+# theirs), then release 1.2 is finished, so that one detailed route runs at
+# a time. The three levels' whole runs, the views and our own
 # checks then run side by side, each to its end, and the summary gives each
 # verdict, so one failure does not hide the others. The IR maps read the whole runs' node voltages, so
 # they come last. The whole runs write their figures to runs/signoff.csv
@@ -183,9 +185,12 @@ ECO1_SIGNOFF_CHECKS = $(filter-out check-clock-skew,$(SIGNOFF_CHECKS))
 checks-eco1:
 	$(MAKE) --no-print-directory -k $(ECO1_SIGNOFF_CHECKS) eco1-patch-check eco1-patch-check-case check-ir-map $(ECO1_CHECKS)
 
-signoff: eco1
-	$(MAKE) --no-print-directory rev2
+signoff:
 	mkdir -p build/signoff
+	{ $(MAKE) --no-print-directory rev2-grt > build/rev2-grt.log 2>&1; echo $$? > build/rev2-grt.status; } & \
+	$(MAKE) --no-print-directory eco1; status=$$?; wait; \
+	test $$status = 0 && test "$$(cat build/rev2-grt.status)" = 0 || { tail -n 20 build/rev2-grt.log; exit 1; }
+	$(MAKE) --no-print-directory rev2
 	{ $(SIGNOFF) run $(REV2_CONFIG) -j $(SIGNOFF_LEVEL_CORES) --record --out build/signoff/puw_engine_rev2 \
 	    > build/signoff/puw_engine_rev2.log 2>&1; echo $$? > build/signoff/puw_engine_rev2.status; } & \
 	{ $(MAKE) --no-print-directory checks-rev2 > build/checks-rev2.log 2>&1; echo $$? > build/checks-rev2.status; } & \
