@@ -82,9 +82,13 @@ cell-counts: synth
 
 # Hand-off views
 # One session for the abstract, one for each corner, then one for each mode.
-# VIEWS_DB is the folder with 6_final.odb and 6_final.gds. It defaults to the
-# ECO level's results, and the flow and the ECO then run first.
-VIEWS_DB ?= $(ECO1_RESULTS)
+# VIEWS_DB is the folder with 6_final.odb and 6_final.gds. It defaults to
+# release 1.2's results, whose flow then runs first (VIEWS_DEPS; the ECO
+# level's results bring release 1.0's flow and the ECO). `make signoff` has
+# built them already and clears VIEWS_DEPS, so that the views do not write
+# the level's source copies again while sign-off reads them.
+VIEWS_DB ?= $(REV2_RESULTS)
+VIEWS_DEPS ?= $(if $(filter $(REV2_RESULTS),$(VIEWS_DB)),rev2,$(if $(filter $(ECO1_RESULTS),$(VIEWS_DB)),eco1))
 VIEWS ?= $(abspath build/views)
 VIEWS_THREADS ?= 1
 VIEWS_WORK = $(VIEWS)/work
@@ -94,7 +98,7 @@ VIEWS_ORFS = $(MAKE) --no-print-directory -C $(VIEWS_WORK) -f $(FLOW_HOME)/Makef
 	PUW_CONSTRAINTS=$(CONSTRAINTS) PUW_MODEL_SDC=$(VIEWS_WORK)/model_sdc \
 	PUW_VIEWS=$(VIEWS) PUW_VIEWS_DB=$(abspath $(VIEWS_DB)) RUN_SCRIPT=$(CURDIR)/flow/views.tcl
 .PHONY: views
-views: $(if $(filter $(ECO1_RESULTS),$(VIEWS_DB)),eco1)
+views: $(VIEWS_DEPS)
 	test -s $(VIEWS_DB)/6_final.odb && test -s $(VIEWS_DB)/6_final.gds
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS_WORK)/model_sdc
 	cp $(VIEWS_DB)/6_final.gds $(VIEWS)/puw_engine.gds
@@ -198,7 +202,7 @@ signoff:
 	  echo $$? > build/signoff/puw_engine.status; } & \
 	{ $(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_LEVEL_CORES) --record --out build/signoff/puw_engine_eco1 > build/signoff/puw_engine_eco1.log 2>&1; \
 	  echo $$? > build/signoff/puw_engine_eco1.status; } & \
-	{ $(MAKE) --no-print-directory views > build/views.log 2>&1; echo $$? > build/views.status; } & \
+	{ $(MAKE) --no-print-directory views VIEWS_DEPS= > build/views.log 2>&1; echo $$? > build/views.status; } & \
 	{ $(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) > build/checks.log 2>&1; echo $$? > build/checks.status; \
 	  $(MAKE) --no-print-directory -k $(ECO1_SIGNOFF_CHECKS) eco1-patch-check eco1-patch-check-case $(ECO1_CHECKS) \
 	    > build/checks-eco1.log 2>&1; \

@@ -93,7 +93,7 @@ The tools come from the machine: OpenROAD-flow-scripts with OpenROAD, Yosys (wit
 | `make rev2`, `make rev2-cts` | release 1.2: its own stages from the patched RTL in `build/rev2`, through the finished layout or through the tree |
 | `make survey`, `make survey-power` | hold buffers by cause, clock buffers, wire and leaves, sink arrivals at SS, TT and FF, and power by group on a finished database (release 1.1's by default) |
 | `make bench-eco1` | sign-off's lock, design, bench, coverage and mutants on the ECO level's patched copies |
-| `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of release 1.1 in `build/views` |
+| `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of release 1.2 in `build/views` (`VIEWS_DB=build/eco1/flow/results/asap7/puw_engine/base` for release 1.1) |
 | `make signoff` | both releases from a clean checkout, then both levels' whole sign-off runs, the views and our own checks |
 | `make cases` | regenerates the bench's command files from the reference model |
 | `make virus` | the power-virus bench run on a netlist, written as SAIF activity for the die's own power and IR runs |
