@@ -782,12 +782,18 @@ for {set round 0} {$round < 8} {incr round} {
 size_to_mean 8
 
 # Macro branches trimmed with the trunk built
-# The pins are aimed 5 ps before the mean of every flip-flop of the core
-# clock, which trims the hold buffers on macro inputs. Levels of the ungated
+# The pins are aimed 15 ps before the mean of every flip-flop of the core
+# clock, which trims the hold buffers on macro inputs, whose Liberty hold is
+# 50 ps at every corner (release 1.1's macro pins came 1.5 to 18.3 ps before
+# its flip-flops' mean at SS). At global route an aim of 5 ps left 706 of
+# them and 15 ps 504, against a bound of 521; functional ones rose from 389
+# to 462 (macro outputs to flip-flops), setup went from +5.2 to +4.4 ps at
+# SS, and skew stayed at 46 ps, since the macro pins stay inside the flops'
+# spread (runs rev2-grt-10 and rev2-try-16). Levels of the ungated
 # subtree lie 50 to 70 ps apart here, more than sizing can bridge, so a late
 # branch first moves its feed up until it is early, then takes buffers ahead
 # of its macro buffer while it is more than 18 ps early, and is then sized.
-set macro_early 5.0
+set macro_early 15.0
 proc macro_offsets {} {
   set times [arrivals]
   set flops [lmap {iterm time} $times {expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $time}}]
