@@ -321,6 +321,45 @@ LVT drivers cause, since the recovery checks setup and not slew; and record
 over their bound of 521 and functional ones (424) over 277; the slew misses
 need the recovery to keep a driver's slew, then the level is run again.
 
+Fourth form: macro aim 15 ps, and a recovery that keeps slew
+-------------------------------------------------------------
+
+The build folder was empty at the start of this form's runs, so release 1.2
+was built again from its synthesis, beside release 1.0's flow (``make
+rev2-grt`` of commit d821199's flow, 12 threads: synthesis 239 s, floorplan
+130, placement 457, legalization 240, tree 839, global route 879 s; run
+rev2-grt-10). Its global route (survey with ``SURVEY_WIRES=estimate``) left
+1,296 hold buffers: 201 on scan inputs, 706 on macro inputs, 389
+functional, with 46.1 ps of skew at SS (placement parasitics) and +5.2 ps of
+setup at SS after the stage's repair.
+
+Of the 389 functional buffers, 349 serve an endpoint whose worst hold path
+at FF starts at an input port (``make survey-hold-starts`` on that database
+with placement parasitics, after the survey): 215 on ``ch_data``, 87 on
+``nu_data``, 32 on ``reg_wdata``, 11 on ``reg_addr`` and 4 on single
+ports; 39 start at flip-flops (21 in the register file, 14 in the network)
+and one ends on a scan enable, which func holds. By the endpoint's unit,
+238 of the 389 are in the binner and 87 in the intake. The port budgets count from the
+registers' mean arrival with a minimum input delay of 0, so a register that
+takes a port needs the 8 ps of hold uncertainty, its own hold time and the
+5% late derate of its clock path from the data path whatever the tree does,
+unless it is clocked before the mean. The tree does not yet aim any
+register early, so the functional target of 277 is out of reach of this
+form.
+
+A scratch run with the macro pins aimed 15 ps before the flip-flops' mean
+in place of 5 (run rev2-try-16, same placed database, 12 threads; release
+1.1's macro pins came 1.5 to 18.3 ps before its mean) left 1,181 hold
+buffers at global route: 215 scan, 504 macro input (bound 521), 462
+functional, the rise coming on the macro outputs' paths to flip-flops.
+Setup was +4.4 ps at SS and skew 45.5 ps. That aim is in the flow
+(commit 121fa4b). The leakage recovery now also keeps slew (commit
+2c48b8a): a swapped driver goes back while any pin on its net reads over
+280 ps at SS, as do swapped cells on or one stage ahead of a newly slow
+net, and the stage stops if a pin is newly over 280 ps or Liberty's slew
+violations grow. On a placed database, with the undo loop taken out and a
+cap of 60 ps, the stop fired on 174 newly slow pins, as it must.
+
 Not checked
 -----------
 

@@ -52,3 +52,10 @@ survey-power:
 	fi
 	@$(call survey_session,SURVEY_POWER=$(SURVEY_POWER) SURVEY_SDC=$(SURVEY_SDC) SURVEY_OUT=$(SURVEY_OUT) \
 	  sta -no_init -no_splash -exit $(SURVEY_ROOT)/scripts/power_groups.tcl,$(SURVEY_OUT)/power_groups.log)
+
+# Start of each functional hold buffer's worst hold path at FF, after
+# `make survey` has written hold_buffers.tsv into SURVEY_OUT
+.PHONY: survey-hold-starts
+survey-hold-starts:
+	@mkdir -p $(SURVEY_OUT)
+	@$(call survey_session,$(SURVEY_INPUTS) $(OPENROAD_SURVEY) $(SURVEY_ROOT)/scripts/hold_starts.tcl,$(SURVEY_OUT)/hold_starts.log)
