@@ -139,5 +139,5 @@ result. Our own signature check of the patched database (``make
 eco1-patch-check``) compares signatures, so it has the blind spot that run
 eco1-1 showed. It was not run on that database, which run eco1-2 replaced.
 The goal on nets rerouted is a loose bound (3,719 against 273), because it
-counts every net within 2 um of a new cell. Hold
-buffers were judged on placement parasitics only, and none was needed.
+counts every net within 2 um of a new cell. Hold buffers were judged on
+placement parasitics only, and none was needed.
