@@ -339,7 +339,11 @@ with placement parasitics, after the survey): 215 on ``ch_data``, 87 on
 ``nu_data``, 32 on ``reg_wdata``, 11 on ``reg_addr`` and 4 on single
 ports; 39 start at flip-flops (21 in the register file, 14 in the network)
 and one ends on a scan enable, which func holds. By the endpoint's unit,
-238 of the 389 are in the binner and 87 in the intake. The port budgets count from the
+238 of the 389 are in the binner and 87 in the intake. On release 1.1's final database with its extraction the
+same count gives 361 of its 555 functional buffers on paths from input
+ports (165 on ``ch_data``, 131 on ``nu_data``, 32 on ``reg_wdata``), so the
+port paths keep about as many as before, while the rest fell from 194 to
+40. The port budgets count from the
 registers' mean arrival with a minimum input delay of 0, so a register that
 takes a port needs the 8 ps of hold uncertainty, its own hold time and the
 5% late derate of its clock path from the data path whatever the tree does,

@@ -90,11 +90,11 @@ The tools come from the machine: OpenROAD-flow-scripts with OpenROAD, Yosys (wit
 | `make test` | the test command (CI): model self-test, case regeneration check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the floorplan check and `signoff run --early` on the placed database |
 | `make final` | release 1.0: the flow to the routed database and GDS in `build/puw_engine` |
 | `make eco1`, `make eco1-only` | release 1.1: the ECO on release 1.0's database (built first, or already built) in `build/eco1` |
-| `make rev2`, `make rev2-cts` | release 1.2: its own stages from the patched RTL in `build/rev2`, through the finished layout or through the tree |
-| `make survey`, `make survey-power` | hold buffers by cause, clock buffers, wire and leaves, sink arrivals at SS, TT and FF, and power by group on a finished database (release 1.1's by default) |
+| `make rev2`, `make rev2-cts`, `make signoff-rev2` | release 1.2: its own stages from the patched RTL in `build/rev2`, through the finished layout or through the tree; `signoff-rev2` builds it and signs it off alone with our checks |
+| `make survey`, `make survey-power`, `make survey-hold-starts` | hold buffers by cause, clock buffers, wire and leaves, sink arrivals at SS, TT and FF, and power by group on a finished database (release 1.1's by default); where each functional hold buffer's worst hold path starts |
 | `make bench-eco1` | sign-off's lock, design, bench, coverage and mutants on the ECO level's patched copies |
 | `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of release 1.2 in `build/views` (`VIEWS_DB=build/eco1/flow/results/asap7/puw_engine/base` for release 1.1) |
-| `make signoff` | both releases from a clean checkout, then both levels' whole sign-off runs, the views and our own checks |
+| `make signoff` | all three levels from a clean checkout (release 1.2's stages to global route beside release 1.0's flow and its ECO, then release 1.2's route and finish, one detailed route at a time), then the three levels' whole sign-off runs with `--record`, release 1.2's views and our own checks on each level |
 | `make cases` | regenerates the bench's command files from the reference model |
 | `make virus` | the power-virus bench run on a netlist, written as SAIF activity for the die's own power and IR runs |
 | `make ir-sweep`, `make ir-bumps` | our own IR study over one period of the bump array in x and y, and the bump file at its worst offset |
