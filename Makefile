@@ -172,7 +172,10 @@ virus: $(if $(filter $(RESULTS)/6_final.v,$(VIRUS_NETLIST)),final)
 # Release 1.2's stages up to global route run beside release 1.0's flow and
 # its ECO (release 1.2 starts from its own synthesis and needs nothing of
 # theirs), then release 1.2 is finished, so that one detailed route runs at
-# a time. The three levels' whole runs, the views and our own
+# a time. At most two levels' whole runs go side by side: each holds 7 to
+# 9 GB in the sign-off process besides its tools, and in run clean-8 the
+# kernel stopped release 1.2's run for want of memory with three levels' runs,
+# the views, our checks and two more sessions on 48 GB. The three levels' whole runs, the views and our own
 # checks then run side by side, each to its end, and the summary gives each
 # verdict, so one failure does not hide the others. The IR maps read the whole runs' node voltages, so
 # they come last. The whole runs write their figures to runs/signoff.csv
@@ -199,8 +202,8 @@ signoff:
 	    > build/signoff/puw_engine_rev2.log 2>&1; echo $$? > build/signoff/puw_engine_rev2.status; } & \
 	{ $(MAKE) --no-print-directory checks-rev2 > build/checks-rev2.log 2>&1; echo $$? > build/checks-rev2.status; } & \
 	{ $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_LEVEL_CORES) --record --out build/signoff/puw_engine > build/signoff/puw_engine.log 2>&1; \
-	  echo $$? > build/signoff/puw_engine.status; } & \
-	{ $(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_LEVEL_CORES) --record --out build/signoff/puw_engine_eco1 > build/signoff/puw_engine_eco1.log 2>&1; \
+	  echo $$? > build/signoff/puw_engine.status; \
+	  $(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_LEVEL_CORES) --record --out build/signoff/puw_engine_eco1 > build/signoff/puw_engine_eco1.log 2>&1; \
 	  echo $$? > build/signoff/puw_engine_eco1.status; } & \
 	{ $(MAKE) --no-print-directory views VIEWS_DEPS= > build/views.log 2>&1; echo $$? > build/views.status; } & \
 	{ $(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) > build/checks.log 2>&1; echo $$? > build/checks.status; \

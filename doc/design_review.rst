@@ -136,24 +136,24 @@ Before design work, concrete cases were worked through the plan with only the re
      - Balancing the trunk at the region drivers leaves each region's subtree depth free: about 3,300 flip-flops in the bank band need more levels than 700 in the east, so two buffer stages (50 to 70 ps at SS) differ before any skew inside a region, and a gated branch through a clock gate clone is 15 to 25 ps slower than an ungated one through a buffer.
      - high
      - Subtrees first, each padded to the depth of the deepest and then sized to its delay; a balance buffer in place of the clone on ungated branches; trunk branches padded until the regions' mean arrivals agree within 5 ps at SS.
-     - skew script by region at SS, TT and FF after the tree (runs rev2-cts-1 to rev2-cts-4 and rev2-try-6: region means within 1.7 ps at SS). Routed once (run rev2-route-2): 101.4 ps at SS, over the limit, from one array branch whose tree net crosses the weight memory.
+     - skew script by region at SS, TT and FF after the tree (runs rev2-cts-1 to rev2-cts-4 and rev2-try-6: region means within 1.7 ps at SS). The first form routed at 101.4 ps at SS (run rev2-route-2), over the limit, from one array branch whose tree net crosses the weight memory; with the levels above the leaves rebuilt and the subtrees trimmed after the trunk, the fourth form routed at 47.8, 40.7 and 42.9 ps at SS, TT and FF by our skew check on the final database (run clean-8).
    * - 26
      - Splitting the MAC array north and south of the weight memory into two regions puts its worst setup paths (lane to lane, +5.7 ps at SS) across two trees that only the 50 ps target relates, so 10 ps of late launch gives -4.3 ps.
      - high
      - The whole array is one region, and the leaf rule keeps leaves off the weight memory.
-     - setup at SS after the tree and at global route (+5.1 ps, run rev2-cts-4). Not yet at sign-off.
+     - setup at SS after the tree and at global route (+5.1 ps, run rev2-cts-4; +4.4 ps, run rev2-grt-11), and sign-off's timing check on release 1.2 (run clean-8, figures in the README).
    * - 27
      - Halving all hold buffers is out of reach by scan reordering alone: 982 macro inputs with 50 ps of Liberty hold need about three buffers each with the macros clocked with the flip-flops, more than half of release 1.1's total.
      - medium
      - Hold buffers counted by cause first. The halving applies to scan and functional buffers, and macro-input buffers have their own bound.
-     - hold buffers by cause on release 1.1 (run survey-1). On release 1.2 after the tree: 198 scan, 785 macro input, 360 functional (run rev2-try-6), the macro-input figure over its bound.
+     - hold buffers by cause on release 1.1 (run survey-1). On release 1.2 at global route of the fourth form: 215 scan, 504 macro input, 462 functional (run rev2-grt-11), with the macro pins aimed 15 ps before the flip-flops' mean; the functional figure stays over its bound, since most functional buffers lie on input-port paths that the port budgets set (``make survey-hold-starts``; listed in the pending list).
    * - 28
      - A bank's ``rclk`` and ``wclk`` (50 fF, as much as 80 to 100 flip-flops) added to a tree buffer's output raise its delay by 30 to 50 ps at SS and its slew past 60 ps, moving every sink below it.
      - medium
      - Each macro's pin or pin pair gets a buffer of its own, fed through a small buffer from a net of its region's ungated subtree, so the tree net sees one small input. With the trunk built, the feed moves up until the pins are early, buffers go ahead of the macro buffer while they are more than 18 ps early, and the macro buffer is sized toward an aim 5 ps before the flip-flops' mean. Skew is measured again after the join.
-     - skew after the tree with the macro pins joined (runs rev2-cts-3, rev2-cts-4 and rev2-try-6, where the macro pins no longer set the skew). Sign-off's clocks check not yet run on release 1.2.
+     - skew after the tree with the macro pins joined (runs rev2-cts-3, rev2-cts-4 and rev2-try-6, where the macro pins no longer set the skew), and sign-off's clocks check on release 1.2 (run clean-8).
    * - 29
      - Release 1.2 waiting for release 1.1's database, and two detailed routers at 37.5 GB each on 48 GB, make the whole rebuild the sum of every stage, over 5 hours.
      - medium
      - Release 1.2 starts from the patched RTL's synthesis beside release 1.0, release 1.1's database is read only by the frozen check, and one detailed route runs at a time.
-     - release 1.2's stages through the tree ran beside release 1.0's flow in run rebuild-1. The whole ``make signoff`` with release 1.2 has not run.
+     - release 1.2's stages through global route ran beside release 1.0's flow in run clean-8, with one detailed route at a time. Release 1.1's database is also read by ``make rev2-pins``, which generates release 1.2's pin file and is not part of ``make signoff``.

@@ -29,3 +29,18 @@ puw_engine_eco1,setup_slack_ns,0.005657
 puw_engine_eco1,synth_cells,79309
 puw_engine_eco1,timed_endpoints,51222
 puw_engine_eco1,wire_length_um,471156
+puw_engine_rev2,bench_event_cycles,145
+puw_engine_rev2,bench_latency_cycles,54
+puw_engine_rev2,cell_area_um2,10274.5
+puw_engine_rev2,core_area_um2,26365.8
+puw_engine_rev2,die_area_um2,28112
+puw_engine_rev2,excepted_endpoints,3472
+puw_engine_rev2,exceptions,13
+puw_engine_rev2,hold_slack_ns,0.005787
+puw_engine_rev2,max_delays_ns,10.998
+puw_engine_rev2,period_ns,0.998
+puw_engine_rev2,power_mw,118.954
+puw_engine_rev2,setup_slack_ns,0.01241
+puw_engine_rev2,synth_cells,79309
+puw_engine_rev2,timed_endpoints,51265
+puw_engine_rev2,wire_length_um,456731
