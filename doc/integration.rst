@@ -3,7 +3,7 @@ Bhiwandi-PUW integration notes
 
 ``puw_engine`` is one pileup-weighting engine, and the correlator die places twelve copies, one per detector region. Each copy is a hard block of 205.362 x 136.890 um with its own clock tree, power grid and scan chains. These notes give what the die needs to place, wire, time, test and power it. The ports and their behaviour are specified in the Bhiwandi-PUW interface document, and the function and floorplan in the Bhiwandi-PUW plan.
 
-Every figure names the run that made it. Run clean-4 is the last routed database that went through the whole sign-off run (verdict SIGNOFF FAIL, clock slew at TT on one leaf net, see the README), with the grid that passes the IR limit at the worst bump offset; its power, IR and keep-out figures are given here, and ``make signoff`` built the views from it. The clock arrival, port timing and model tables come from run clean-2 and its views (run views-2), on the old grid, and were not measured again; the pin positions, the clock insertion from the pin and the scan chains come from run whole-1, whose views run views-1 built and checked. The RTL is the same in all of them; the pin and chain figures were not compared between these runs.
+Every figure names the run that made it. Run clean-4 is the last routed database that went through the whole sign-off run (verdict SIGNOFF FAIL, clock slew at TT on one leaf net, see the README), with the grid that passes the IR limit at the worst bump offset; its power, IR and keep-out figures are given here, and ``make signoff`` built the views from it. The port timing and model tables come from release 1.2's final database of run clean-8 and its views (run views-3, built by ``make signoff`` and compared by ``make model-compare``); the table of clock arrivals from the pin comes from run clean-2 and its views (run views-2) on the old grid, and was not measured again; the pin positions, the clock insertion from the pin and the scan chains come from run whole-1, whose views run views-1 built and checked. The RTL is the same in all of them; the pin and chain figures were not compared between these runs.
 
 Views
 -----
@@ -32,34 +32,34 @@ The abstract obstructs M1 to M7 over the whole block, except that M1 to M4 are l
 How far the model can be trusted
 --------------------------------
 
-``make model-compare`` times the two models in a one-instance wrapper and the routed block on its netlist and SPEF, under the same conditions: a ``BUFx2_ASAP7_75t_L`` driver on every data input, 10 fF on every output, zero port delays, and no driver or uncertainty on the clocks. A figure is then the port's own requirement against the clock edge at the ``clk`` or ``reg_clk`` pin. For an input, setup is how long before the edge the data must be stable and hold is how long after. For an output, latest and earliest are the clock-to-output times. The tables give the worst port of each interface, for the model, for the block with nominal delays, and for the block with the 5% derates of the mode files (10% on the SRAMs), all in ps (run views-2 on the database of run clean-2).
+``make model-compare`` times the two models in a one-instance wrapper and the routed block on its netlist and SPEF, under the same conditions: a ``BUFx2_ASAP7_75t_L`` driver on every data input, 10 fF on every output, zero port delays, and no driver or uncertainty on the clocks. A figure is then the port's own requirement against the clock edge at the ``clk`` or ``reg_clk`` pin. For an input, setup is how long before the edge the data must be stable and hold is how long after. For an output, latest and earliest are the clock-to-output times. The tables give the worst port of each interface, for the model, for the block with nominal delays, and for the block with the 5% derates of the mode files (10% on the SRAMs), all in ps (run views-3: ``make views`` and ``make model-compare`` on release 1.2's final database of run clean-8).
 
 At SS:
 
 ============================  ========  =======  ==============  ==============
 interface                     figure    model    block, nominal  block, 5% OCV
 ============================  ========  =======  ==============  ==============
-``ch_*`` in                   setup     130.4    133.7           147.2
-``ch_*`` in                   hold      152.5    149.8           169.4
-``nu_*`` in                   setup     -23.0    -18.4           6.4
-``nu_*`` in                   hold      145.0    141.0           162.4
-``wt_ready``                  setup     147.0    150.1           182.0
-``wt_ready``                  hold      101.5    98.4            125.0
-``rst_n``                     setup     -121.0   -119.5          -101.1
-``reg_*`` in                  setup     258.7    262.5           280.6
-``reg_*`` in                  hold      6.5      4.0             10.5
-``reg_rst_n``                 setup     21.5     25.2            31.8
-``reg_rst_n``                 hold      8.2      5.6             12.7
-``ch_ready``, ``nu_ready``    latest    572.1    549.0           576.4
-``ch_ready``, ``nu_ready``    earliest  557.0    426.2           404.9
-``wt_*`` out                  latest    553.7    526.0           552.3
-``wt_*`` out                  earliest  462.7    422.8           401.7
-``reg_*`` out                 latest    335.8    313.1           328.8
-``reg_*`` out                 earliest  211.8    179.2           170.2
-``scan_in``                   setup     61.4     65.8            73.3
-``scan_in``                   hold      173.5    170.5           188.9
-``scan_out``                  latest    625.4    591.4           621.0
-``scan_out``                  earliest  345.3    308.1           292.7
+``ch_*`` in                   setup     39.2     42.8            62.5
+``ch_*`` in                   hold      252.3    249.2           275.3
+``nu_*`` in                   setup     -73.1    -69.3           -36.7
+``nu_*`` in                   hold      265.8    263.0           288.4
+``wt_ready``                  setup     -53.4    -50.3           -17.1
+``wt_ready``                  hold      252.3    249.1           276.2
+``rst_n``                     setup     -252.2   -246.4          -221.5
+``reg_*`` in                  setup     220.1    223.1           238.7
+``reg_*`` in                  hold      6.3      4.1             10.0
+``reg_rst_n``                 setup     25.3     29.1            35.7
+``reg_rst_n``                 hold      4.1      1.4             8.3
+``ch_ready``, ``nu_ready``    latest    781.7    754.5           792.2
+``ch_ready``, ``nu_ready``    earliest  768.7    536.6           509.8
+``wt_*`` out                  latest    587.8    560.8           588.8
+``wt_*`` out                  earliest  533.1    491.5           466.9
+``reg_*`` out                 latest    239.4    212.5           223.1
+``reg_*`` out                 earliest  200.2    169.2           160.7
+``scan_in``                   setup     71.8     76.7            84.4
+``scan_in``                   hold      283.2    280.0           305.1
+``scan_out``                  latest    702.5    668.6           702.1
+``scan_out``                  earliest  321.3    284.2           270.0
 ============================  ========  =======  ==============  ==============
 
 At FF:
@@ -67,33 +67,33 @@ At FF:
 ============================  ========  =======  ==============  ==============
 interface                     figure    model    block, nominal  block, 5% OCV
 ============================  ========  =======  ==============  ==============
-``ch_*`` in                   setup     59.3     61.0            68.8
-``ch_*`` in                   hold      110.9    109.5           120.5
-``nu_*`` in                   setup     -42.6    -40.3           -25.9
-``nu_*`` in                   hold      113.0    111.3           123.7
-``wt_ready``                  setup     61.6     63.2            81.7
-``wt_ready``                  hold      106.6    105.3           121.1
-``rst_n``                     setup     -78.4    -82.3           -71.1
-``reg_*`` in                  setup     137.6    139.2           149.1
-``reg_*`` in                  hold      11.8     10.6            14.1
-``reg_rst_n``                 setup     4.8      6.3             10.1
-``reg_rst_n``                 hold      12.5     11.2            14.9
-``ch_ready``, ``nu_ready``    latest    322.1    309.8           325.3
-``ch_ready``, ``nu_ready``    earliest  311.1    249.3           236.8
-``wt_*`` out                  latest    322.8    310.3           325.8
-``wt_*`` out                  earliest  286.3    264.7           251.4
-``reg_*`` out                 latest    162.0    150.0           157.5
-``reg_*`` out                 earliest  115.7    99.1            94.2
-``scan_in``                   setup     22.2     23.9            27.9
-``scan_in``                   hold      120.2    118.6           129.6
-``scan_out``                  latest    364.7    351.0           368.6
-``scan_out``                  earliest  184.1    166.1           157.8
+``ch_*`` in                   setup     0.3      2.1             12.3
+``ch_*`` in                   hold      177.4    176.0           191.6
+``nu_*`` in                   setup     -74.8    -72.9           -54.6
+``nu_*`` in                   hold      175.0    173.6           188.1
+``wt_ready``                  setup     -52.4    -50.8           -31.2
+``wt_ready``                  hold      166.8    165.5           181.0
+``rst_n``                     setup     -158.6   -160.9          -146.3
+``reg_*`` in                  setup     115.6    116.8           125.5
+``reg_*`` in                  hold      11.0     9.9             13.3
+``reg_rst_n``                 setup     5.6      7.2             11.0
+``reg_rst_n``                 hold      11.5     10.2            13.9
+``ch_ready``, ``nu_ready``    latest    438.0    426.2           447.5
+``ch_ready``, ``nu_ready``    earliest  428.9    308.1           292.6
+``wt_*`` out                  latest    335.7    323.2           339.4
+``wt_*`` out                  earliest  310.3    289.6           275.1
+``reg_*`` out                 latest    125.2    112.8           118.4
+``reg_*`` out                 earliest  109.9    94.0            89.3
+``scan_in``                   setup     32.8     34.7            39.0
+``scan_in``                   hold      178.6    176.9           192.1
+``scan_out``                  latest    400.1    386.6           405.9
+``scan_out``                  earliest  171.6    153.2           145.6
 ============================  ========  =======  ==============  ==============
 
-With nominal delays the model's input checks are within 6 ps of the block at every port at SS and within 4 ps at FF, scan inputs included. The model was made with an ideal input transition, so it asks up to 5 ps less setup than the block. The exception is ``rst_n`` at FF, where it asks 3.9 ps more. At every input the model asks 1 to 5 ps more hold than the block. The latest clock-to-output is 23 to 28 ps pessimistic at SS and about 12 ps at FF, and on ``scan_out`` 34 to 37 ps and 13 to 15 ps. The die's derates do reach the model's clock-to-output arcs, and with the 5% derates on both sides the model stays pessimistic there by about the same amounts. Three things need care when the die is timed with the model:
+With nominal delays the model's input checks are within 6 ps of the block at every port at SS and within 3 ps at FF, scan inputs included. The model was made with an ideal input transition, so it asks up to 6 ps less setup than the block. The exception is ``rst_n`` at FF, where it asks 2.3 ps more. At every input the model asks 1 to 4 ps more hold than the block. The latest clock-to-output is 26 to 27 ps pessimistic at SS and about 12 ps at FF, and on ``scan_out`` 34 to 36 ps and 13 to 14 ps. The die's derates do reach the model's clock-to-output arcs, and with the 5% derates on both sides the model stays pessimistic there by about the same amounts. Release 1.2's clock insertion is about 75 ps longer than release 1.0's at SS (the designed tree pads every region to the deepest subtree), so against the edge at the ``clk`` pin its inputs ask about 100 ps more hold and less setup than run views-2 gave; against the mean clock arrival, which the budgets use, the slack at the ports is in the last table below. Three things need care when the die is timed with the model:
 
-- The model holds no on-chip variation of its own. With the 5% derates the block needs up to 35 ps more setup and 23 ps more hold at its inputs than the model states at SS, and 20 and 14 ps at FF, the largest each time on ``wt_ready``. The die's derate does not reach inside the model's check arcs, so these amounts must be added as margin at the block's inputs.
-- The model gives only the latest clock-to-output, which it uses for the earliest as well. The block's outputs can change up to 131 ps earlier than the model says at SS (``nu_ready``) and 62 ps earlier at FF. On the other outputs the error is up to 46 ps at SS and 24 ps at FF. Hold at the die's registers behind ``puw_engine`` must be checked against the block's earliest column, or on the block's netlist.
+- The model holds no on-chip variation of its own. With the 5% derates the block needs up to 36 ps more setup and 24 ps more hold at its inputs than the model states at SS, and 21 and 15 ps at FF, the largest each time on ``wt_ready`` or ``nu_*``. The die's derate does not reach inside the model's check arcs, so these amounts must be added as margin at the block's inputs.
+- The model gives only the latest clock-to-output, which it uses for the earliest as well. The block's outputs can change up to 232 ps earlier than the model says at SS (``nu_ready``) and 121 ps earlier at FF. On the other outputs the error is up to 42 ps at SS and 21 ps at FF. Hold at the die's registers behind ``puw_engine`` must be checked against the block's earliest column, or on the block's netlist.
 - ``rst_n`` has a setup arc and no hold arc, as the mode files give it no hold check (it only reaches the reset synchronizer).
 
 Pins
@@ -126,7 +126,7 @@ Clocks
 
 ``clk`` runs at 0.998 ns with 30 ps of setup and 8 ps of hold uncertainty. ``reg_clk`` runs at 10 ns and has no phase relation to ``clk``. Port budgets count from the mean clock arrival at the block's registers, so the die's tree should balance to that arrival and not to the pin.
 
-On the routed block (sign-off, run clean-2) the mean arrival of ``clk`` at the registers is 313 ps at SS, 228 ps at TT and 180 ps at FF. ``reg_clk`` arrives 75, 55 and 43 ps after its source. No register on a port path is more than 47 ps from the mean arrival of its clock. These sign-off figures include the ``BUFx2_ASAP7_75t_L`` that the specification puts in front of every input, clocks included, which is slow into the 16 to 17 fF that the ``clk`` pin presents. From an ideal edge at the pin, run views-1 measured the figures below on the database of run whole-1, whose sign-off arrivals were 320 and 184 ps for ``clk`` and 76 and 44 ps for ``reg_clk`` at SS and FF. They have not been taken from run views-2, so they do not describe the database of run clean-2.
+On the routed block of release 1.2 (sign-off, run clean-8) the mean arrival of ``clk`` at the registers is 391 ps at SS, 292 ps at TT and 236 ps at FF, against 313, 228 and 180 ps on release 1.0's database of run clean-2, since the designed tree pads every region to the deepest subtree. ``reg_clk`` arrives 71, 52 and 41 ps after its source (75, 55 and 43 ps in run clean-2). The die's tree must balance to release 1.2's arrival when release 1.2 replaces release 1.1. No register on a port path is more than 47 ps from the mean arrival of its clock. These sign-off figures include the ``BUFx2_ASAP7_75t_L`` that the specification puts in front of every input, clocks included, which is slow into the 16 to 17 fF that the ``clk`` pin presents. From an ideal edge at the pin, run views-1 measured the figures below on the database of run whole-1, whose sign-off arrivals were 320 and 184 ps for ``clk`` and 76 and 44 ps for ``reg_clk`` at SS and FF. They have not been taken from run views-2 or views-3, so they describe neither the database of run clean-2 nor release 1.2's.
 
 =============  ======  ============================  =========================  ===========================
 clock          corner  mean arrival, sign-off        mean arrival from the pin  insertion from the pin,
@@ -154,24 +154,25 @@ interface                           budget    clock
 ``scan_*``                          4 ns      both clocks, in scan shift
 ==================================  ========  ==============================
 
-A budget is the part of the period that the die takes outside the block, counted from the mean clock arrival at the block's registers. Every input is timed with a ``BUFx2_ASAP7_75t_L`` driver and every output with 10 fF, and the minimum delay outside is 0 in both directions. The slack that is left at the ports in mode func, with the mode file's derates and uncertainty as sign-off reads them, is (ps, run views-2 on the database of run clean-2):
+A budget is the part of the period that the die takes outside the block, counted from the mean clock arrival at the block's registers. Every input is timed with a ``BUFx2_ASAP7_75t_L`` driver and every output with 10 fF, and the minimum delay outside is 0 in both directions. The slack that is left at the ports in mode func, with the mode file's derates and uncertainty as sign-off reads them, is (ps, run views-3 on release 1.2's database of run clean-8):
 
 ============================  ===========  ==========  ==========
 interface                     setup, SS    hold, SS    hold, FF
 ============================  ===========  ==========  ==========
-``ch_*`` in                   83.3         59.8        19.5
-``nu_*`` in                   225.4        65.4        16.2
-``wt_ready``                  99.8         102.8       18.8
-``reg_*`` in                  4620.2       36.0        11.2
-``reg_rst_n``                 4869.0       33.8        10.4
-``ch_ready``, ``nu_ready``    221.6        155.0       78.8
-``wt_*`` out                  295.7        151.7       93.5
-``reg_*`` out                 4708.2       105.6       51.8
-``scan_in``                   320.2        40.4        10.3
-``scan_out``                  229.3        142.7       69.9
+``ch_*`` in                   44.2         72.0        16.2
+``nu_*`` in                   143.4        58.9        19.7
+``wt_ready``                  173.8        71.1        26.8
+``rst_n``                     441.4        -           -
+``reg_*`` in                  4667.3       31.8        10.1
+``reg_rst_n``                 4870.3       33.5        9.4
+``ch_ready``, ``nu_ready``    135.0        144.4       67.9
+``wt_*`` out                  388.4        101.5       50.4
+``reg_*`` out                 4808.3       100.3       48.8
+``scan_in``                   305.1        42.2        15.7
+``scan_out``                  275.9        131.1       59.5
 ============================  ===========  ==========  ==========
 
-Hold is tightest at FF on ``scan_in`` (10.3 ps) and the register-port inputs (10.4 ps on ``reg_rst_n``, 11.2 ps on the others), then on the core inputs (16.2 ps on ``nu_*``, 18.8 ps on ``wt_ready`` and 19.5 ps on ``ch_*``). A die path that reaches an input earlier than the mean clock arrival at the block's registers by more than these margins fails hold, so the die must not skew its ``clk`` late at a copy against the sources of its inputs. ``scan_in`` is timed here at the core period with ``scan_en`` low. In scan shift it has 4 ns.
+Hold is tightest at FF on the register-port inputs (9.4 ps on ``reg_rst_n``, 10.1 ps on the others), then on ``scan_in`` (15.7 ps) and the core inputs (16.2 ps on ``ch_*``, 19.7 ps on ``nu_*`` and 26.8 ps on ``wt_ready``). A die path that reaches an input earlier than the mean clock arrival at the block's registers by more than these margins fails hold, so the die must not skew its ``clk`` late at a copy against the sources of its inputs. ``scan_in`` is timed here at the core period with ``scan_en`` low. In scan shift it has 4 ns.
 
 Resets
 ------

@@ -364,13 +364,20 @@ net, and the stage stops if a pin is newly over 280 ps or Liberty's slew
 violations grow. On a placed database, with the undo loop taken out and a
 cap of 60 ps, the stop fired on 174 newly slow pins, as it must.
 
+The fourth form routed and finished in run clean-8 (detailed route 1,849 s
+with no violation; the leakage recovery swapped 18,372 cells, sent 7 back
+for slew and left 67 pins over 280 ps, all of them over it before the
+swaps). On the final database: skew 47.8, 40.7 and 42.9 ps at SS, TT and
+FF (our check); 1,181 hold buffers (215 scan, 504 macro input, 462
+functional, of which 400 on input-port paths); 679 clock buffers, 18.1 mm
+of clock wire; widest leaf 28.9 um, 11 over 25 um, none routed over a
+macro. Sign-off: SIGNOFF PASS, 29 passed (``runs/release-1.2.rst``).
+
 Not checked
 -----------
 
-Sign-off has not run on release 1.2, and the final form of the tree (run
-rev2-cts-7) has not been routed, so the 50 ps target, the slew, the
-hold-buffer targets and the level's power and area goals are not judged on
-a routed database of that form. The
-subtrees' level counts are equal only before the delay sizing, which adds
-up to three levels to small gated subtrees. The clones' delay match with
-the balance buffers was judged at SS only, inside the subtree delay.
+The subtrees' level counts are equal only before the delay sizing, which
+adds up to three levels to small gated subtrees. The clones' delay match
+with the balance buffers was judged at SS only, inside the subtree delay.
+The port registers are not aimed early, so whether that would meet the
+functional hold-buffer bound inside the 50 ps skew target was not tried.

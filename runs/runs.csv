@@ -72,3 +72,8 @@ rev2-grt-9,2026-12-23,7167918,28,global route of rev2-cts-9; 1078 hold buffers (
 rev2-route-3,2026-12-23,7167918,28,release 1.2 second form (rev2-cts-9) through make rev2; routed skew 56.2/45.7/40.8 ps at SS/TT/FF,,,,,,,rev2-tree.rst
 rev2-try-15,2026-12-23,7167918,28,scratch tree run: subtrees trimmed to the flip-flop mean after the trunk; early small leaves padded; skew 51.1/39.4/34.7 ps (placement) and 49.2 ps at SS (global route),,,,,,,rev2-tree.rst
 rev2-route-4,2026-12-24,7167918,28,release 1.2 third form (pins kept; subtree trim; leakage recovery) through make rev2; routed skew 48.5/42.5/43.0 ps at SS/TT/FF; sign-off 28 passed; fails electrical (15 slew pins at SS) and record,11.4,0.0,3.2,0,0,10284,rev2-tree.rst
+rev2-grt-10,2026-12-24,d821199,28,release 1.2 rebuilt from an empty folder through global route (macro aim 5 ps); 1296 hold buffers (201 scan; 706 macro; 389 functional); skew 46.1 ps at SS (placement),5.2,,,0,,,rev2-tree.rst
+rev2-try-16,2026-12-24,d821199,28,scratch tree and global route with macro pins aimed 15 ps early; 1181 hold buffers (215 scan; 504 macro; 462 functional); skew 45.5 ps at SS,4.4,,,0,,,rev2-tree.rst
+rev2-grt-11,2026-12-24,121fa4b,28,release 1.2 tree and global route of commit 121fa4b in the flow; same as rev2-try-16,4.4,,,0,,,rev2-tree.rst
+clean-8,2026-12-24,e529403,28,make signoff of three levels from an empty build folder (SIGNOFF PASS puw_engine 28 and puw_engine_eco1 29; release 1.2's run stopped for want of memory and made again alone: SIGNOFF PASS puw_engine_rev2 29),12.4,0.0,5.8,0,0,10274,release-1.2.rst
+views-3,2026-12-24,e529403,28,views of release 1.2 (make signoff) and make model-compare on them,,,,,,,release-1.2.rst
