@@ -16,16 +16,7 @@ file mkdir $out
 # Design and constraints
 # One corner per session, as in our skew check, so that no delay of another
 # corner's Liberty is mixed in.
-if {[catch {liberty_files $corner} libraries]} {
-  fail $libraries
-}
-foreach lib $libraries {
-  read_liberty $lib
-}
-read_db [input_file SURVEY_DB]
-set ::clock_tree_built 1
-read_sdc [input_file SURVEY_SDC]
-set_propagated_clock [all_clocks]
+load_survey_design $corner
 
 # Nominal arrivals, without the SDC's OCV derates, as in our skew check
 unset_timing_derate

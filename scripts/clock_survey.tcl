@@ -16,16 +16,7 @@ file mkdir $out
 
 # Design, constraints and parasitics
 # Hold is signed off at FF, so the hold buffers' endpoints are timed there.
-if {[catch {liberty_files FF} libraries]} {
-  fail $libraries
-}
-foreach lib $libraries {
-  read_liberty $lib
-}
-read_db [input_file SURVEY_DB]
-set ::clock_tree_built 1
-read_sdc [input_file SURVEY_SDC]
-set_propagated_clock [all_clocks]
+load_survey_design FF
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]

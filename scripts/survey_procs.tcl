@@ -22,3 +22,17 @@ proc input_file {variable} {
   }
   return $path
 }
+
+# Liberty of one corner, the database and the SDC with propagated clocks
+proc load_survey_design {corner} {
+  if {[catch {liberty_files $corner} libraries]} {
+    fail $libraries
+  }
+  foreach lib $libraries {
+    read_liberty $lib
+  }
+  read_db [input_file SURVEY_DB]
+  set ::clock_tree_built 1
+  read_sdc [input_file SURVEY_SDC]
+  set_propagated_clock [all_clocks]
+}
