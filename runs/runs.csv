@@ -77,3 +77,5 @@ rev2-try-16,2026-12-24,d821199,28,scratch tree and global route with macro pins 
 rev2-grt-11,2026-12-24,121fa4b,28,release 1.2 tree and global route of commit 121fa4b in the flow; same as rev2-try-16,4.4,,,0,,,rev2-tree.rst
 clean-8,2026-12-24,e529403,28,make signoff of three levels from an empty build folder (SIGNOFF PASS puw_engine 28 and puw_engine_eco1 29; release 1.2's run stopped for want of memory and made again alone: SIGNOFF PASS puw_engine_rev2 29),12.4,0.0,5.8,0,0,10274,release-1.2.rst
 views-3,2026-12-24,e529403,28,views of release 1.2 (make signoff) and make model-compare on them,,,,,,,release-1.2.rst
+ir-sweep-3,2026-12-24,e529403,28,bump offset sweep on release 1.2's final database; worst case 45_40_VSS (sign-off's bump file) VDD 16.56 mV (2.37%) VSS 9.30 mV (1.33%),,,,,,,release-1.2.rst
+release-1.2,2026-12-24,e529403,28,signoff run --release of puw_engine_rev2 on the build of clean-8 (SIGNOFF PASS: 30 passed),12.4,0.0,5.8,0,0,10274,release-1.2.rst

@@ -1,41 +1,41 @@
 # Bhiwandi-PUW
 
-Bhiwandi-PUW is a neural pileup-weighting engine for a Level-1 trigger correlator. For every neutral particle candidate it gathers the charged candidates in a cone around it, keeps the eight leading ones by pT, runs an INT8 dense network (40 inputs, 16 and 8 hidden units, one output) on their features and returns an 8-bit weight. One engine serves one detector region and keeps up with an event every 150 cycles of its 1.002 GHz clock. This repository takes the block `puw_engine` from SystemVerilog RTL to a routed layout in ASAP7 with OpenROAD-flow-scripts, with ten SRAM macros, and signs it off. Release 1.0 is the frozen design; release 1.1 is its first functional ECO, `puw_engine_eco1`, made on release 1.0's routed database.
+Bhiwandi-PUW is a neural pileup-weighting engine for a Level-1 trigger correlator. For every neutral particle candidate it gathers the charged candidates in a cone around it, keeps the eight leading ones by pT, runs an INT8 dense network (40 inputs, 16 and 8 hidden units, one output) on their features and returns an 8-bit weight. One engine serves one detector region and keeps up with an event every 150 cycles of its 1.002 GHz clock. This repository takes the block `puw_engine` from SystemVerilog RTL to a routed layout in ASAP7 with OpenROAD-flow-scripts, with ten SRAM macros, and signs it off. Release 1.0 is the frozen design; release 1.1 is its first functional ECO, `puw_engine_eco1`, made on release 1.0's routed database; release 1.2, `puw_engine_rev2`, is a new layout of release 1.1's function with a designed clock tree, in the same outline and pins.
 
 ![puw_engine, release 1.1: standard cells coloured by unit, the ten SRAM macros outlined with their row cut, the hatched keep-out north of the middle](runs/release-1.1-units.png)
 
 *Release 1.1 (run clean-7): the eight charged banks in two rows and the queue at the west edge, the weight memory in the east, the frontend (orange) in the west half, the network (blue) around the weight memory, the register file (green) south and west of it. Drawn from the final database by `scripts/unit_picture.py`; the routed picture of each release is in its run record.*
 
-**Status.** SIGNOFF PASS for both levels in run clean-7, `make signoff` of commit 08fd879 (release 1.0's stages built from 1a6a460, whose stage inputs are the same) in a build folder started empty on this 15-core machine (12 threads): release 1.0 (`puw_engine`, 28 passed) and release 1.1 (`puw_engine_eco1`, 29 passed, frozen included), with the views and our own checks passing for both. Release 1.1 is made: `signoff run signoff/puw_engine_eco1.toml --release` on that build ended SIGNOFF PASS, 30 passed (`runs/release-1.1.rst`). Release 1.0 stays as made (`runs/release-1.0.rst`). Both were rebuilt from an empty build folder on a new 15-core machine in run rebuild-1 (`make eco1` of commit 7167918), whose final databases give the skew and power-ratio figures of run clean-7 again (`runs/release-1.1-survey.rst`); sign-off was not run again on that build. Release 1.2 (`puw_engine_rev2`) is in work and not signed off: its figures below come from run rev2-route-4, `make rev2` of commit ddaadd1's flow (the tree of bdf4760, release 1.1's pins, the leakage recovery stage), whose sign-off run (not recorded) passed 28 checks and failed electrical (15 slew pins at SS) and record.
+**Status.** SIGNOFF PASS for both levels in run clean-7, `make signoff` of commit 08fd879 (release 1.0's stages built from 1a6a460, whose stage inputs are the same) in a build folder started empty on this 15-core machine (12 threads): release 1.0 (`puw_engine`, 28 passed) and release 1.1 (`puw_engine_eco1`, 29 passed, frozen included), with the views and our own checks passing for both. Release 1.1 is made: `signoff run signoff/puw_engine_eco1.toml --release` on that build ended SIGNOFF PASS, 30 passed (`runs/release-1.1.rst`). Release 1.0 stays as made (`runs/release-1.0.rst`). Both were rebuilt from an empty build folder on a new 15-core machine in run rebuild-1 (`make eco1` of commit 7167918), whose final databases give the skew and power-ratio figures of run clean-7 again (`runs/release-1.1-survey.rst`); sign-off was not run again on that build. Release 1.2 (`puw_engine_rev2`), a new layout of release 1.1's function with a designed clock tree, is signed off: in run clean-8 (a build folder started empty with `make eco1` and `make rev2-grt`, then `make signoff` of commit e529403, whose stage inputs are those of commit 121fa4b) releases 1.0 and 1.1 passed again with their figures of run clean-7, and release 1.2's whole run, which the kernel had stopped for want of memory inside `make signoff`, was made again alone on the same build: SIGNOFF PASS, 29 passed, frozen against release 1.1 included; our checks passed on it once a model of the ICGx2 clock gate was added (`runs/release-1.2.rst`). Release 1.2 is made: `signoff run signoff/puw_engine_rev2.toml --release` on that build ended SIGNOFF PASS, 30 passed, and it is a drop-in replacement for release 1.1 in the same outline and pins, with the longer clock insertion that the integration notes give.
 
 ## Targets and results
 
-Figures name the run that made them. Runs are recorded in `runs/` (table `runs/runs.csv`). Run clean-7 is `make signoff` in this repository's build folder started empty on a 15-core machine: release 1.0's stages from commit 1a6a460, whose stage inputs are those of release 1.0, and the ECO level from commit 08fd879. Timing and power figures rest on the SRAMs' typical-only views and are estimates.
+Figures name the run that made them. Runs are recorded in `runs/` (table `runs/runs.csv`). Run clean-7 is `make signoff` in this repository's build folder started empty on a 15-core machine: release 1.0's stages from commit 1a6a460, whose stage inputs are those of release 1.0, and the ECO level from commit 08fd879. Run clean-8 is the same for all three levels, begun with `make eco1` and `make rev2-grt` and finished by `make signoff` of commit e529403 (`runs/release-1.2.rst`). Timing and power figures rest on the SRAMs' typical-only views and are estimates.
 
-| target | limit | release 1.0 (clean-7) | release 1.1, `puw_engine_eco1` (clean-7) |
-|---|---|---|---|
-| whole sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed; release run 30 passed |
-| routed timing, every mode and corner | >= 0 | setup +5.9 ps at SS, hold +3.1 ps at FF | setup +5.7 ps at SS, hold +3.8 ps at FF |
-| static IR drop at virus power, worst bump offset | <= 2.4% per rail | VDD 2.30% (16.1 mV) | VDD 2.30% (16.1 mV), VSS 1.19% |
-| clock slew at TT | <= 60 ps | 45.7 ps | 45.7 ps |
-| core-domain clock skew, macro pins included, own check | <= 80 ps (plan 50 ps) | SS 73.4, TT 63.8, FF 59.4 ps; sign-off 60.9 ps | SS 73.6, TT 64.0, FF 59.5 ps; sign-off 61.2 ps |
-| port skew at port registers | sign-off limit | 35.6 ps | 35.7 ps |
-| detailed routing, antennas, LVS, DRC | no violation | pass | pass (0 router violations, 0 antenna violations) |
-| frozen layout against release 1.0 | ports, pins, pin order, outline, placement, clock tree | not applicable | pass, 7 of 7 items |
-| ECO size | goals set before the ECO's first run | not applicable | 91 cells added (goal 127), 33 removed (33), 0 moved (0), 1 resized, 273 nets rerouted (3,719) |
-| virus power | estimate | 119.2 mW at TT, 96.8 mW in the macros | 119.2 mW at TT, 96.8 mW in the macros |
-| virus to workload cell power | >= 1.2 | 1.768 | 1.767 |
-| latency, neutral to weight | <= 68 cycles | 54 | 54 |
-| mean cycles per event | <= 150 | 145 | 145 |
-| bench, coverage, mutants | pass | pass: 10 runs; lines 100%, branches 99.7%, control mutants 19 of 20 | pass: 12 runs; lines 100%, branches 99.7%, control mutants 19 of 20 |
-| core reset with a register access in flight | each access executed at most once | fails: sweep runs on the release 1.0 RTL (run eco1-bench-released) | pass: `access_reset` and `bist_reset` (run eco1-bench) |
-| netlist against the RTL and synthesis, gate-level bench, crossings | pass | pass | pass; equiv against the resynthesized patched RTL |
-| SLVT share of cells | <= 35% | 27.10% | 27.10% |
-| scan shift through every chain | 16 chains, none changing clock | SCAN PASS, 16 chains | SCAN PASS, 16 chains, the longest 536 flops |
-| four-state reset check | no unknown control output | pass | pass on the patched RTL |
-| outline | 3:2, 52% starting utilization | 205.362 x 136.890 um, 55.3% after routing | same outline, 55.4% after the ECO |
-| flow from an empty build folder | under 4.5 h | 2 h 01 min to the final database on 12 threads | ECO 2,556 s more (patch, route, timing, finish) after a 205 s resynthesis |
-| CI (`make test` on a clean clone, empty HOME) | about 20 minutes | pass in 849 s (CI replica of commit db4aeec, which adds release 1.2's lock and design checks) | pass in 849 s (CI replica of commit db4aeec) |
+| target | limit | release 1.0 (clean-7) | release 1.1, `puw_engine_eco1` (clean-7) | release 1.2, `puw_engine_rev2` (clean-8) |
+|---|---|---|---|---|
+| whole sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed; release run 30 passed | SIGNOFF PASS, 29 passed, frozen against release 1.1 included (run clean-8, made again alone); release run 30 passed |
+| routed timing, every mode and corner | >= 0 | setup +5.9 ps at SS, hold +3.1 ps at FF | setup +5.7 ps at SS, hold +3.8 ps at FF | setup +12.4 ps at SS, hold +5.8 ps at FF |
+| static IR drop at virus power, worst bump offset | <= 2.4% per rail | VDD 2.30% (16.1 mV) | VDD 2.30% (16.1 mV), VSS 1.19% | VDD 2.31% (16.2 mV), VSS 1.22% (8.5 mV, our map) at sign-off's bump offset, which the new sweep found to be release 1.2's worst (our study there: VDD 2.37%, VSS 1.33%) |
+| clock slew at TT | <= 60 ps | 45.7 ps | 45.7 ps | 42.3 ps, with no leaf split |
+| core-domain clock skew, macro pins included, own check | <= 80 ps (plan 50 ps) | SS 73.4, TT 63.8, FF 59.4 ps; sign-off 60.9 ps | SS 73.6, TT 64.0, FF 59.5 ps; sign-off 61.2 ps | SS 47.8, TT 40.7, FF 42.9 ps; sign-off 29.0 ps |
+| port skew at port registers | sign-off limit | 35.6 ps | 35.7 ps | 11.5 ps |
+| detailed routing, antennas, LVS, DRC | no violation | pass | pass (0 router violations, 0 antenna violations) | pass (0 router violations) |
+| frozen layout against release 1.0 | ports, pins, pin order, outline, placement, clock tree | not applicable | pass, 7 of 7 items | against release 1.1: ports, pins, pin order, outline; pass, 4 of 4 items |
+| ECO size | goals set before the ECO's first run | not applicable | 91 cells added (goal 127), 33 removed (33), 0 moved (0), 1 resized, 273 nets rerouted (3,719) | not applicable (a new layout) |
+| virus power | estimate | 119.2 mW at TT, 96.8 mW in the macros | 119.2 mW at TT, 96.8 mW in the macros | 119.0 mW at TT (118.95, goal 119.179), 96.8 mW in the macros |
+| virus to workload cell power | >= 1.2 | 1.768 | 1.767 | 1.745 |
+| latency, neutral to weight | <= 68 cycles | 54 | 54 | 54 |
+| mean cycles per event | <= 150 | 145 | 145 | 145 |
+| bench, coverage, mutants | pass | pass: 10 runs; lines 100%, branches 99.7%, control mutants 19 of 20 | pass: 12 runs; lines 100%, branches 99.7%, control mutants 19 of 20 | pass: release 1.1's bench; lines 100%, branches 99.7%, control mutants 19 of 20 |
+| core reset with a register access in flight | each access executed at most once | fails: sweep runs on the release 1.0 RTL (run eco1-bench-released) | pass: `access_reset` and `bist_reset` (run eco1-bench) | pass (release 1.1's function and bench) |
+| netlist against the RTL and synthesis, gate-level bench, crossings | pass | pass | pass; equiv against the resynthesized patched RTL | pass; equiv against the patched RTL's synthesis |
+| SLVT share of cells | <= 35% | 27.10% | 27.10% | 3.08% (after the leakage recovery) |
+| scan shift through every chain | 16 chains, none changing clock | SCAN PASS, 16 chains | SCAN PASS, 16 chains, the longest 536 flops | SCAN PASS, 16 chains, the longest 529 flops |
+| four-state reset check | no unknown control output | pass | pass on the patched RTL | pass on the patched RTL |
+| outline | 3:2, 52% starting utilization | 205.362 x 136.890 um, 55.3% after routing | same outline, 55.4% after the ECO | same outline, 54.8% after routing |
+| flow from an empty build folder | under 4.5 h | 2 h 01 min to the final database on 12 threads | ECO 2,556 s more (patch, route, timing, finish) after a 205 s resynthesis | 86 min to the final database on 12 threads (its own synthesis; stages of run clean-8) |
+| CI (`make test` on a clean clone, empty HOME) | about 20 minutes | pass in 849 s (CI replica of commit db4aeec, which adds release 1.2's lock and design checks) | pass in 849 s (CI replica of commit db4aeec) | pass in 2,266 s, niced beside the flows (CI replica of commit 3c132c1) |
 
 ## Release 1.1
 
@@ -43,28 +43,40 @@ In release 1.0 a core reset that clears the core's acknowledge before the regist
 
 The ECO is a scripted stage on release 1.0's final database. `flow/eco_patch.py` simulates the routed netlist and the resynthesized patched RTL with the same random patterns, takes a register whose data input differs (or whose new cone reaches a new register) as changed, and copies its new cone gate by gate back to nets that the routed netlist already has. `flow/eco1.tcl` applies the patch, removes the gates left without a load, places the new cells in free sites next to their pins with every other cell held, stitches each new flip-flop into the nearest core-domain scan chain, routes the changed nets incrementally, and `flow/eco1_timing.tcl` mends setup and hold by swapping cell flavours only. Release 1.0 has no spare cells, so this is an all-layer ECO. Release 1.0's behaviour is an erratum in the integration notes.
 
-## Release 1.2 (in work)
+## Release 1.2
 
-Release 1.2 is a new layout of release 1.1's function, the level `puw_engine_rev2`, in the same outline and pins, with a clock tree designed region by region to recover clock and hold power and reach the plan's 50 ps skew. It is not signed off and not released: release 1.1 is the shipped design. Release 1.1 was measured first (run survey-1, `runs/release-1.1-survey.rst`): 2,947 hold buffers (1,871 on scan inputs, 521 on macro inputs, 555 functional), 549 clock buffers and 18.4 mm of clock wire, and 4.86 mW of the virus's 28.64 mW of cell power in the clock network. The revision's own targets follow from those figures.
+Release 1.2 is a new layout of release 1.1's function, the level `puw_engine_rev2`, in the same outline and pins, with a clock tree designed region by region to recover hold and clock power and reach the plan's 50 ps skew. Release 1.1 was measured first (run survey-1, `runs/release-1.1-survey.rst`): 2,947 hold buffers (1,871 on scan inputs, 521 on macro inputs, 555 functional), 549 clock buffers and 18.4 mm of clock wire, and 4.86 mW of the virus's 28.64 mW of cell power in the clock network. The revision's own targets follow from those figures. Release 1.2's figures below come from run clean-8 (`runs/release-1.2.rst`): the final database of `make signoff`, our survey of it (`make survey`, `make survey-power`, `make survey-hold-starts`) and sign-off's whole run of the level.
 
-| target of the revision | release 1.1 (survey-1) | release 1.2, run rev2-route-4 (routed) |
-|---|---|---|
-| core-domain skew at SS, macro pins included | 50 ps (plan); release 1.1: 73.6 ps | 48.5 ps (our skew script); met, not yet signed off |
-| skew at TT and FF | release 1.1: 64.0 and 59.5 ps | 42.5 and 43.0 ps |
-| clock slew at TT with no leaf split | 60 ps | clock slew figure not read from this run; sign-off's electrical check failed only its three data-slew items (15 pins at SS, 335.2 ps against 320 ps, after the leakage recovery) |
-| hold buffers on scan inputs, functional | at most 935 and 277 | 214 (met) and 424 (missed) |
-| hold buffers on macro inputs | at most 521 | 692 (missed) |
-| leaf nets | at most 25 um, none over a macro or the keep-out | widest 28.9 um, 11 over 25 um; no routed leaf wire over a macro |
-| virus power, cell area | at most 119.179 mW and 10,422.1 um2 (locked goals) | 118.92 mW and 10,284 um2 by sign-off's goals check (pass) |
-| clock buffers | 549 and 69 dummy loads | 664, no dummy load |
-| release 1.2's flow alone | 2 hours on 15 cores | about 95 minutes from the floorplan on 12 threads (floorplan 137 s, placement 400, legalization 258, tree 820, global route 705, detailed route 2,110, ECO 293, leakage recovery 157, finish 384 s) |
+![puw_engine, release 1.2: standard cells coloured by unit, the four clock regions outlined in blue, the trunk and region nets of the clock tree drawn in black from each driver to its loads](runs/release-1.2-units.png)
 
-Earlier forms: run rev2-route-2 (first designed tree) 101.4 ps at SS; run rev2-route-3 (levels rebuilt) 56.2 ps, failing frozen (pins moved) and the power goal (119.46 mW). Records: `runs/rev2-tree.rst`.
+*Release 1.2 (run clean-8): the same floorplan as release 1.1, with the clock regions found from the macros (west, the whole MAC array, south, east) and the trunk from the `clk` pin on the west edge to the region drivers. Drawn from the final database by `scripts/unit_picture.py --clock`.*
 
-`make rev2` builds release 1.2 alone in `build/rev2` (stages as release 1.0's, the tree by `flow/rev2_cts.tcl`, no leaf split); the record of the tree's attempts is `runs/rev2-tree.rst`. `make test` runs sign-off's lock and design checks of the level.
+| target of the revision | bound | release 1.1 (survey-1, clean-7) | release 1.2 (clean-8) |
+|---|---|---|---|
+| core-domain skew at SS, macro pins included, routed | 50 ps (plan), 80 ps limit | 73.6 ps | 47.8 ps (met); sign-off 29.0 ps |
+| skew at TT and FF | 80 ps limit | 64.0 and 59.5 ps | 40.7 and 42.9 ps |
+| clock slew at TT with no leaf split | 60 ps | 45.7 ps, with the leaf split stage | 42.3 ps, no leaf split (met) |
+| hold buffers on scan inputs | at most 935 | 1,871 | 215 (met) |
+| hold buffers, functional | at most 277 | 555 (361 on input-port paths) | 462 (missed; 400 on input-port paths, see `signoff/pending`) |
+| hold buffers on macro inputs | at most 521 | 521 | 504 (met; macro pins aimed 15 ps before the flip-flops' mean) |
+| all hold buffers | | 2,947 | 1,181 |
+| leaf nets | at most 25 um, none over a macro or the keep-out | 50 over a macro by pin box, 12 by routed wire | widest 28.9 um, 11 over 25 um (missed, see `signoff/pending`); 0 routed leaf wire over a macro |
+| clock buffers | | 549 and 69 dummy loads | 679, no dummy load; 18.1 mm of clock wire |
+| clock network power, virus at TT (our power groups) | recover | 4.86 mW | 5.46 mW (not recovered) |
+| standard-cell power, virus at TT (our power groups) | | 28.64 mW | 28.08 mW |
+| virus power (sign-off), cell area | at most 119.179 mW and 10,422.1 um2 (locked goals) | 119.18 mW, 10,422.1 um2 | 118.95 mW and 10,274 um2 (goals pass) |
+| release 1.2's flow alone | 2 hours on 15 cores | not applicable | 86 min on 12 threads (synthesis 239 s, floorplan 130, placement 457, legalization 240, tree 956, global route 632, detailed route 1,849, ECO 184, leakage recovery 134, finish 366) |
+| `make signoff`, all three levels from empty | 5 hours on 15 cores | 6 h 32 min for two levels (the issue's own reading of commit 32c991c) | not met as one run: 4 h 49 min to the end of make signoff, whose release 1.2 whole run the kernel stopped for want of memory; made again alone in 21.6 min (see `runs/release-1.2.rst`) |
+
+The power goal is met by the hold buffers saved and by the leakage recovery after the ECO (`flow/rev2_power.tcl`: 18,372 combinational SLVT cells to LVT where they had 60 ps to spare, none where a pin of their net would pass 280 ps of slew), not by the clock network, which spends 0.6 mW more than release 1.1's: its subtrees are padded to equal depth and its macro pins each have a buffer of their own. The skew target is met; the functional hold-buffer bound and the 25 um leaf span are missed in every form of the tree (runs `runs/rev2-tree.rst`, rows in `signoff/pending`).
+
+`make rev2` builds release 1.2 alone in `build/rev2` (stages as release 1.0's, the tree by `flow/rev2_cts.tcl`, no leaf split, the pins of release 1.1 from `flow/rev2_pins.tcl`, the leakage recovery after the ECO), and `make signoff-rev2` signs it off with our checks. `make test` runs sign-off's lock and design checks of the level.
 
 ## What is closed
 
+- **Release 1.2 signed off:** skew 47.8 ps at SS within the plan's 50 ps, hold buffers 2,947 to 1,181, virus power 118.95 mW and cell area 10,274 um2 under release 1.1's, clock slew 42.3 ps with no leaf split (run clean-8, `runs/release-1.2.rst`).
+- **Leakage recovery keeps slew:** the LVT swaps after the ECO no longer take a pin over 280 ps (sign-off's electrical check passes, 19 of 19).
+- **Model comparison:** the tables of the integration notes come from release 1.2's views (run views-3).
 - **Release 1.1:** the core-reset fix as a functional ECO, signed off with its frozen table and goals (`runs/eco1.rst`, `runs/release-1.1.rst`).
 - **Core reset with a register access in flight:** the sweep runs fail on release 1.0's RTL and pass on the patched one (`runs/eco1-bench.rst`); the outcome is specified in the interface, section Resets; release 1.0's behaviour is an erratum in the integration notes.
 - **Release 1.1 measured for the layout revision:** hold buffers by cause, clock network, leaves, arrivals and power by group, with the revision's targets set from them (runs rebuild-1 and survey-1, `runs/release-1.1-survey.rst`).
@@ -72,14 +84,13 @@ Earlier forms: run rev2-route-2 (first designed tree) 101.4 ps at SS; run rev2-r
 
 ## What is open
 
-- **Release 1.2, latest run (rev2-route-4, `runs/rev2-tree.rst`).** The third form of the tree, with release 1.1's pins and a leakage recovery after the ECO, routes at 48.5, 42.5 and 43.0 ps of skew at SS, TT and FF (our skew script), and sign-off passes 28 checks, frozen and the power and area goals among them (118.92 mW, 10,284 um2), but fails electrical on 15 binner pins over the 320 ps slew limit at SS that the recovery's LVT swaps cause; the recovery must also keep slew, then the level runs again with --record. The notes below on earlier runs stay as recorded.
-- **Release 1.2.** The designed tree's final form, routed once (run rev2-route-2), misses the 80 ps skew limit on one array branch, 35 ps late because a tree net above its leaf crosses the weight memory, which the leaf rule does not cover. That layout saves hold buffers but spends more in the clock network (717 clock buffers and 156 dummy loads against 549 and 69), so its virus cell power is above release 1.1's, and two drivers weakened for delay break the clock slew limit. Its routed skew and slew, the hold buffers on macro inputs, the level's power and area goals, a new bump-offset sweep, our checks on its database, `make signoff` with all three levels within 5 hours, the views and the updated model comparison, and its release run are still to come.
-- **Skew target.** The plan's 50 ps is missed at both releases (73.6 ps at SS on release 1.1); see `signoff/pending`.
+- **Release 1.2's own targets missed:** functional hold buffers 462 against 277, most of them on input-port paths that the port budgets set; 11 leaf nets over 25 um (widest 28.9 um); the clock network spends 5.46 mW of virus power against release 1.1's 4.86 mW; `make signoff` of all three levels within 5 hours as one run (`signoff/pending`).
+- **Release 1.2's clock insertion** is about 75 ps longer than release 1.0's and 1.1's at SS (391 ps mean arrival), which the die's tree must follow (integration notes, Clocks).
+- **Skew target at releases 1.0 and 1.1.** The plan's 50 ps is missed there (73.6 ps at SS on release 1.1) and met by release 1.2; see `signoff/pending`.
 - **Leaf split cost.** The leaves stage of release 1.0 spends 1,642 s here (4,824 s on the slower machine of run clean-6) of incremental routing to split one clock leaf net that the tree builder spread across the weight memory. The cause is in the clock tree stage, and fixing it there would change release 1.0's database.
 - **ECO patch by simulation.** `flow/eco_patch.py` proposes changed registers and twin nets from random signatures; only sign-off's equiv proves the result, and our own signature check has the blind spot that run eco1-1 showed (`runs/eco1.rst`).
-- **Model comparison.** `make model-compare` ran on the views of release 1.1 (exit 0), but the tables of the integration notes still come from run views-2 and were not updated from it.
 - **Mutant probes.** The draw of seed 2 catches 25 of 30, one short of the bar; its survivors and those of seed 3 are listed in the verification document.
-- **One build.** Release 1.0's stages were built from commit 1a6a460 and the ECO from 08fd879; their stage inputs are those of the last commit, but it was not one uninterrupted `make signoff` of one commit from a fresh clone.
+- **One build.** Run clean-8 began as `make eco1` and `make rev2-grt` on an empty build folder at commit d821199; release 1.2's tree and global route were made again at commit 121fa4b (macro aim 15 ps) while release 1.0 routed, and `make signoff` of commit e529403 then kept every built stage on its stamp. Their stage inputs are those of e529403, but it was not one uninterrupted `make signoff` of one commit, and release 1.2's whole run was made again outside it.
 
 ## Building and testing
 
