@@ -111,6 +111,26 @@ on any of them.
 
 Release 1.1's worst paths are in ``runs/release-1.1.rst``.
 
+Survey (run survey-2)
+---------------------
+
+``make survey``, ``make survey-hold-starts`` and ``make survey-power`` on
+release 1.2's final database with its extraction, as run survey-1 on
+release 1.1's (``runs/release-1.1-survey.rst``):
+
+.. code-block:: text
+
+   SURVEY hold buffers 1181 (repair 1181), 86.1 um2: scan input 215 (135 in array), macro input 504 (385), functional 462 (58)
+   SURVEY functional hold buffers by start of the worst hold path at FF: 462, 400 from input ports (ch_data 244, nu_data 104)
+   SURVEY clock buffers 679; clock wire 18141.3 um routed: trunk 755.0 um, internal 6517.8 um, leaf 10868.5 um
+   SURVEY leaf nets 368: widest span 28.9 um, span over 25 um 11; crossing a macro or the keep-out: 11 by pin box, 0 by routed wires
+   SURVEY arrival SS clk: 7947 sinks (19 macro pins), mean 398.8 ps, min 385.7, max 416.8, std 4.7, skew 47.8 ps
+   SURVEY power virus at TT: clock network 5.459 mW, registers 12.073, combinational 10.546, macros 52.523 (standard cells 28.080)
+   SURVEY power workload at TT: clock network 3.684 mW, registers 7.202, combinational 5.206, macros 52.514 (standard cells 16.088)
+
+Against release 1.1 (survey-1): hold buffers 2,947 to 1,181, clock network
+4.861 to 5.459 mW of virus power, standard cells 28.641 to 28.080 mW.
+
 Bump offset sweep
 -----------------
 

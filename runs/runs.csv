@@ -80,3 +80,4 @@ views-3,2026-12-24,e529403,28,views of release 1.2 (make signoff) and make model
 ir-sweep-3,2026-12-24,e529403,28,bump offset sweep on release 1.2's final database; worst case 45_40_VSS (sign-off's bump file) VDD 16.56 mV (2.37%) VSS 9.30 mV (1.33%),,,,,,,release-1.2.rst
 release-1.2,2026-12-24,e529403,28,signoff run --release of puw_engine_rev2 on the build of clean-8 (SIGNOFF PASS: 30 passed),12.4,0.0,5.8,0,0,10274,release-1.2.rst
 ci-9,2026-12-24,6901b00,28,CI replica: make test on a clean clone with an empty HOME passes in 748 s,,,,,,,
+survey-2,2026-12-24,e529403,28,survey of release 1.2's final database (clean-8): 1181 hold buffers (215 scan; 504 macro; 462 functional; 400 on input-port paths); 679 clock buffers; skew 47.8/40.7/42.9 ps; virus clock network 5.46 mW,,,,,,,release-1.2.rst
