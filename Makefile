@@ -14,6 +14,7 @@ include scripts/checks.mk
 include scripts/survey.mk
 include flow/eco1.mk
 include flow/rev2.mk
+include flow/rev3.mk
 
 # Model and bench inputs
 .PHONY: model-check cases cases-check
@@ -28,6 +29,8 @@ cases-check:
 	$(PYTHON) model/gen_cases.py --out build/cases-check
 	diff -r tests/cases/l28 build/cases-check/l28
 	diff -r tests/cases/l32 build/cases-check/l32
+	diff -r tests/cases/rev3/l28 build/cases-check/rev3/l28
+	diff -r tests/cases/rev3/l32 build/cases-check/rev3/l32
 
 # Sign-off on the sources alone
 .PHONY: bench bench-eco1
@@ -59,12 +62,14 @@ test: model-check cases-check
 	@{ $(MAKE) --no-print-directory bench SIGNOFF_CORES=$(CI_BENCH_CORES) > $(CI_LOGS)/bench.log 2>&1; bench=$$?; \
 	  $(MAKE) --no-print-directory bench-eco1 SIGNOFF_CORES=$(CI_BENCH_CORES) > $(CI_LOGS)/bench-eco1.log 2>&1 && \
 	  $(MAKE) --no-print-directory rev2-source-checks SIGNOFF_CORES=$(CI_BENCH_CORES) > $(CI_LOGS)/rev2-sources.log 2>&1 && \
+	  $(MAKE) --no-print-directory bench-rev3 SIGNOFF_CORES=$(CI_BENCH_CORES) > $(CI_LOGS)/bench-rev3.log 2>&1 && \
 	  exit $$bench; } & bench=$$!; \
 	  $(MAKE) --no-print-directory place; status=$$?; \
 	  wait $$bench || status=1; \
 	  echo "== bench, beside the flow"; cat $(CI_LOGS)/bench.log; \
 	  echo "== bench of the ECO level, beside the flow"; cat $(CI_LOGS)/bench-eco1.log; \
 	  echo "== lock and design of release 1.2, beside the flow"; cat $(CI_LOGS)/rev2-sources.log 2>/dev/null; \
+	  echo "== bench of release 1.3, beside the flow"; cat $(CI_LOGS)/bench-rev3.log 2>/dev/null; \
 	  exit $$status
 	@$(MAKE) --no-print-directory place-check > $(CI_LOGS)/place-check.log 2>&1 & place_check=$$!; \
 	  $(MAKE) --no-print-directory floorplan-check > $(CI_LOGS)/floorplan-check.log 2>&1 & floorplan_check=$$!; \
@@ -169,10 +174,10 @@ virus: $(if $(filter $(RESULTS)/6_final.v,$(VIRUS_NETLIST)),final)
 	scripts/virus.sh $(VIRUS_NETLIST) $(VIRUS_OUT)
 
 # Whole sign-off
-# Release 1.2's stages up to global route run beside release 1.0's flow and
-# its ECO (release 1.2 starts from its own synthesis and needs nothing of
-# theirs), then release 1.2 is finished, so that one detailed route runs at
-# a time. At most two levels' whole runs go side by side: each holds 7 to
+# The stages up to global route of releases 1.2 and 1.3 run beside release
+# 1.0's flow and its ECO (both start from their own synthesis and need
+# nothing of theirs), then releases 1.2 and 1.3 are finished in turn, so that
+# one detailed route runs at a time. At most two levels' whole runs go side by side: each holds 7 to
 # 9 GB in the sign-off process besides its tools, and in run clean-8 the
 # kernel stopped release 1.2's run for want of memory with three levels' runs,
 # the views, our checks and two more sessions on 48 GB. The three levels' whole runs, the views and our own
@@ -194,13 +199,18 @@ checks-eco1:
 
 signoff:
 	mkdir -p build/signoff
-	{ $(MAKE) --no-print-directory rev2-grt > build/rev2-grt.log 2>&1; echo $$? > build/rev2-grt.status; } & \
+	{ $(MAKE) --no-print-directory rev2-grt > build/rev2-grt.log 2>&1 && \
+	  $(MAKE) --no-print-directory rev3-grt >> build/rev2-grt.log 2>&1; echo $$? > build/rev2-grt.status; } & \
 	$(MAKE) --no-print-directory eco1; status=$$?; wait; \
 	test $$status = 0 && test "$$(cat build/rev2-grt.status)" = 0 || { tail -n 20 build/rev2-grt.log; exit 1; }
 	$(MAKE) --no-print-directory rev2
+	$(MAKE) --no-print-directory rev3
 	{ $(SIGNOFF) run $(REV2_CONFIG) -j $(SIGNOFF_LEVEL_CORES) --record --out build/signoff/puw_engine_rev2 \
-	    > build/signoff/puw_engine_rev2.log 2>&1; echo $$? > build/signoff/puw_engine_rev2.status; } & \
-	{ $(MAKE) --no-print-directory checks-rev2 > build/checks-rev2.log 2>&1; echo $$? > build/checks-rev2.status; } & \
+	    > build/signoff/puw_engine_rev2.log 2>&1; echo $$? > build/signoff/puw_engine_rev2.status; \
+	  $(SIGNOFF) run $(REV3_CONFIG) -j $(SIGNOFF_LEVEL_CORES) --record --out build/signoff/puw_engine_rev3 \
+	    > build/signoff/puw_engine_rev3.log 2>&1; echo $$? > build/signoff/puw_engine_rev3.status; } & \
+	{ $(MAKE) --no-print-directory checks-rev2 > build/checks-rev2.log 2>&1; echo $$? > build/checks-rev2.status; \
+	  $(MAKE) --no-print-directory checks-rev3 > build/checks-rev3.log 2>&1; echo $$? > build/checks-rev3.status; } & \
 	{ $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_LEVEL_CORES) --record --out build/signoff/puw_engine > build/signoff/puw_engine.log 2>&1; \
 	  echo $$? > build/signoff/puw_engine.status; \
 	  $(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_LEVEL_CORES) --record --out build/signoff/puw_engine_eco1 > build/signoff/puw_engine_eco1.log 2>&1; \
@@ -213,7 +223,8 @@ signoff:
 	wait; \
 	$(MAKE) --no-print-directory check-ir-map >> build/checks.log 2>&1 || echo 2 > build/checks.status; \
 	$(MAKE) --no-print-directory check-ir-map $(ECO1_CHECKS) >> build/checks-eco1.log 2>&1 || echo 2 > build/checks-eco1.status; \
-	$(MAKE) --no-print-directory check-ir-map $(REV2_CHECKS) >> build/checks-rev2.log 2>&1 || echo 2 > build/checks-rev2.status
+	$(MAKE) --no-print-directory check-ir-map $(REV2_CHECKS) >> build/checks-rev2.log 2>&1 || echo 2 > build/checks-rev2.status; \
+	$(MAKE) --no-print-directory check-ir-map $(REV3_CHECKS) >> build/checks-rev3.log 2>&1 || echo 2 > build/checks-rev3.status
 	@echo "== sign-off, release 1.0"; tail -n 1 build/signoff/puw_engine.log
 	@echo "== sign-off, ECO level"; tail -n 1 build/signoff/puw_engine_eco1.log
 	@echo "== views: exit status $$(cat build/views.status)"; ls build/views 2>/dev/null || true
@@ -221,8 +232,11 @@ signoff:
 	@echo "== own checks, ECO level"; grep -E '^(FIGURE|FAIL|PASS|SCAN|FOUR_STATE)' build/checks-eco1.log || true
 	@echo "== sign-off, release 1.2"; tail -n 1 build/signoff/puw_engine_rev2.log
 	@echo "== own checks, release 1.2"; grep -E '^(FIGURE|FAIL|PASS|SCAN|FOUR_STATE)' build/checks-rev2.log || true
+	@echo "== sign-off, release 1.3"; tail -n 1 build/signoff/puw_engine_rev3.log
+	@echo "== own checks, release 1.3"; grep -E '^(FIGURE|FAIL|PASS|SCAN|FOUR_STATE)' build/checks-rev3.log || true
 	@for status in build/signoff/puw_engine.status build/signoff/puw_engine_eco1.status build/views.status \
-	  build/checks.status build/checks-eco1.status build/signoff/puw_engine_rev2.status build/checks-rev2.status; do \
+	  build/checks.status build/checks-eco1.status build/signoff/puw_engine_rev2.status build/checks-rev2.status \
+	  build/signoff/puw_engine_rev3.status build/checks-rev3.status; do \
 	  test "$$(cat $$status)" = 0 || exit 1; done
 
 # Maps of where routing is tight: congestion at global route and the router's

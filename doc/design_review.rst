@@ -157,3 +157,18 @@ Before design work, concrete cases were worked through the plan with only the re
      - medium
      - Release 1.2 starts from the patched RTL's synthesis beside release 1.0, release 1.1's database is read only by the frozen check, and one detailed route runs at a time.
      - release 1.2's stages through global route ran beside release 1.0's flow in run clean-8, with one detailed route at a time. Release 1.1's database is also read by ``make rev2-pins``, which generates release 1.2's pin file and is not part of ``make signoff``.
+   * - 30
+     - The phi window of releases 1.0 to 1.2 does not follow the ring at ``PHI_ORIGIN``: a neutral within a cone radius below it reads phi bins past the grid's end, and with ``PHI_SHIFT`` 7 the 16 bins span 2048 LSB, so bins 11 and 0 are neighbours on the 1440 LSB ring. In-cone charged candidates are left out and the weights are wrong.
+     - high
+     - Release 1.3 takes a neutral's phi offset as offset - 1440 from 1280 up, which places a neutral just below ``PHI_ORIGIN`` under bin 0, and refuses ``PHI_SHIFT`` 7 as the cone rule refuses a cut, with ``ERR_CONE``. The 2 x 2 window cannot serve 128-LSB phi bins near the end of the ring, where a neutral can need three bins.
+     - the model's self-test sweeps every neutral phi at ``PHI_SHIFT`` 1 to 6 and finds no in-cone bin outside the window under the new rule. Release 1.3's ``edges`` run holds the window cases and passes on release 1.3's RTL (run rev3-bench-1) and fails on release 1.2's (run rev3-probe-1).
+   * - 31
+     - The request synchronizer of the register file has no reset and samples through a core reset, so for two core cycles after the core reset ends it can still show a request that a register reset has withdrawn. In releases 1.0 to 1.2 the core then executes it (a ``COMMIT`` refused with ``ERR_UNSTAGED``).
+     - medium
+     - The core acts on the synchronized request and flush only from the third cycle after its reset, so only samples taken after the reset ended count. Resetting the synchronizer instead would lose the acknowledge that a core reset keeps.
+     - release 1.3's ``access_reset`` run adds trials in which both resets meet a ``COMMIT``, a ``FETCH``, a ``CONE`` write and a read, with the core reset ending from 4 core cycles before to 8 after the register reset takes effect in eighths of a cycle. It passes on release 1.3's RTL (run rev3-bench-1) and finds 32 faults on release 1.2's (run rev3-probe-1).
+   * - 32
+     - ``scan_en`` was held by case analysis in every mode and its setup cut in the flow, so no check judged its 4 ns budget in scan shift.
+     - medium
+     - Release 1.3's scan shift mode leaves ``scan_en`` free, so its paths to the scan flip-flops and the clock gates' test enables are timed against the 10 ns shift clocks at SS and FF. Releases 1.0 to 1.2 keep their constraints.
+     - sign-off's timing checks of release 1.3 (run rev3-clean-1).

@@ -204,13 +204,20 @@ In release 1.0 a core reset clears the core's acknowledge. If that happens befor
 
 With release 1.0 the die must keep the register port idle around a core reset: ``rst_n`` falls only with ``reg_req`` and ``reg_ack`` low, and the host raises no request until the core reset has ended. After the reset it stages all eight words again before the first ``COMMIT``. Release 1.1 (the ECO level ``puw_engine_eco1``) removes the need for this rule.
 
+Errata of releases 1.0 to 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 1.2 leave out the step of the phi window that follows the ring at ``PHI_ORIGIN`` (plan, section Window) and accept ``PHI_SHIFT`` 7. A neutral within a cone radius below ``PHI_ORIGIN`` therefore gets no neighbours from across it, and with ``PHI_SHIFT`` 7 neither does a neutral at the far end of the grid, so those neutrals get a wrong weight and nothing at the pins shows it. The die can avoid neither with these releases while neutrals arrive from the whole ring. Release 1.3 (``puw_engine_rev3``) forms the window on the ring and refuses ``PHI_SHIFT`` 7.
+
+In releases 1.0 to 1.2 an access that a register reset withdraws can still be executed when the core reset ends within about two core cycles after the register reset takes effect. A withdrawn ``COMMIT`` is then refused and sets ``ERR_UNSTAGED``. With these releases the die must not let the core reset end in the first three core cycles after the register reset takes effect. Release 1.3 acts on the synchronized request only from the third core cycle after a core reset.
+
 Programming
 -----------
 
 The register port is a 4-phase request/acknowledge handshake on ``reg_clk`` (interface, Register port). After both resets we program a copy in this order:
 
 1. Run the memory BIST if wanted: write 1 to ``BIST`` bit 0 while ``STATUS.IDLE`` is set. The write is acknowledged when the March C- run over the ten memories ends, with ``BIST_DONE`` set, ``BIST_FAIL`` set on a fault and ``BIST`` bits [9:0] naming the failed memories. A run leaves every memory word zero and clears ``SET0_LOADED`` and ``SET1_LOADED``, so it must come before the weights.
-2. Write ``ETA_ORIGIN``, ``PHI_ORIGIN``, then ``BIN_SHIFT`` and ``CONE`` and ``FEATURE_SHIFT``. The cut and the bin widths are checked together (``DR2_CUT`` at most 4^(m-1), m the smaller shift), so we widen the bins before raising the cut and lower the cut before narrowing the bins. A refused write sets ``STATUS.ERR_CONE``.
+2. Write ``ETA_ORIGIN``, ``PHI_ORIGIN``, then ``BIN_SHIFT`` and ``CONE`` and ``FEATURE_SHIFT``. The cut and the bin widths are checked together (``DR2_CUT`` at most 4^(m-1), m the smaller shift), so we widen the bins before raising the cut and lower the cut before narrowing the bins. Release 1.3 also refuses ``PHI_SHIFT`` 7, so its widest phi bins are 64 LSB and its largest cut 1024. A refused write sets ``STATUS.ERR_CONE``.
 3. Load the weights of a set that no event uses. For each word c of set s, write the eight ``STAGE`` registers and then ``COMMIT`` with address 32s + c. At 28 lanes a set has 23 layer-1 words and 5 layer-2 words (c = 0 to 27). Then write ``B1``, ``B2``, ``W3``, ``B3`` and ``SHIFT`` of the set. A write to a busy set is refused and sets ``ERR_SET_BUSY``.
 4. Write ``CTRL.SET_SELECT``, which takes effect at the next event's first charged word, and check that ``STATUS`` shows the set loaded (``SET0_LOADED`` or ``SET1_LOADED``) and no error bit before the streams start. ``CTRL.GATE_FORCE`` stays 0 in normal operation.
 

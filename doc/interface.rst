@@ -1,7 +1,7 @@
 Bhiwandi-PUW interface
 ======================
 
-The engine has two input streams from the regionizer, one output stream to the jet builder, a register port on its own clock, and the test pins. This document gives what can be seen at those pins, fully enough to verify from. The arithmetic behind the weights is in the plan (Bhiwandi-PUW plan, sections Binning and window, Distance and features, Network).
+The engine has two input streams from the regionizer, one output stream to the jet builder, a register port on its own clock, and the test pins. This document gives what can be seen at those pins, fully enough to verify from. The arithmetic behind the weights is in the plan (Bhiwandi-PUW plan, sections Binning, Window, Distance and features, Network).
 
 Ports
 -----
@@ -91,7 +91,7 @@ Each event takes a snapshot of ``CTRL.SET_SELECT``, ``ETA_ORIGIN``, ``PHI_ORIGIN
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Latency is counted from the cycle in which a neutral is taken to the cycle in which its weight word is transferred, with ``wt_ready`` high and no earlier neutral still in the array. It is at most 68 cycles at any lane count, whatever neutrals follow it. With both streams offering words back to back, an event with N or more neutrals takes at most 150 cycles of the engine's time.
+Latency is counted from the cycle in which a neutral is taken to the cycle in which its weight word is transferred, with ``wt_ready`` high and no earlier neutral still in the array. It is at most 68 cycles at any lane count, whatever neutrals follow it. A neutral word held for a later event (d from 1 to 7) is not bound by it. With both streams offering words back to back, an event with N or more neutrals takes at most 150 cycles of the engine's time, or one cycle per charged word when it has more than 150.
 
 Register port
 -------------
@@ -103,27 +103,27 @@ The port uses a 4-phase handshake on ``reg_clk``:
 3. The host lowers ``reg_req``.
 4. The engine lowers ``reg_ack``. The host may raise ``reg_req`` again in the cycle after it sees ``reg_ack`` low.
 
-``reg_ack`` rises at most 12 ``reg_clk`` cycles after ``reg_req`` for every access but a ``BIST`` start, while no BIST runs and ``rst_n`` is high. ``COMMIT`` and ``FETCH`` wait for the array's gap cycle, which comes at least once every 29 core cycles, and stay within the same bound. An access that meets a BIST run is held until the run ends.
+``reg_ack`` rises at most 12 ``reg_clk`` cycles after ``reg_req`` for every access but a ``BIST`` start that runs, while no BIST runs and ``rst_n`` is high. ``COMMIT`` and ``FETCH`` wait for the array's gap cycle, which comes at least once every 29 core cycles, and stay within the same bound. An access that meets a BIST run is held until the run ends.
 
-Addresses are word addresses. A read of an address not listed returns zero, and a write to it has no effect.
+Addresses are word addresses. A read of an address not listed returns zero, and a write to it has no effect. Reads of ``COMMIT`` and ``FETCH`` return zero, and a write to ``ID`` has no effect.
 
 =============  =================  ======  ==============================================================
 address        name               access  fields
 =============  =================  ======  ==============================================================
 0x000          ``ID``             R       [7:0] LANES, [15:8] cap N, [31:16] 0x5057
-0x001          ``CTRL``           RW      [0] SET_SELECT, [1] GATE_FORCE
+0x001          ``CTRL``           RW      [0] SET_SELECT, [1] GATE_FORCE, 1 opens every clock gate with no change of function
 0x002          ``STATUS``         R, W1C  see below
-0x003          ``BIST``           RW      write [0] = 1 starts BIST; read [9:0] failing macros
+0x003          ``BIST``           RW      write [0] = 1 starts BIST, a write with [0] = 0 has no effect; read [9:0] failing macros
 0x004          ``ETA_ORIGIN``     RW      [11:0] signed
-0x005          ``PHI_ORIGIN``     RW      [10:0] signed
-0x006          ``BIN_SHIFT``      RW      [2:0] ETA_SHIFT, [6:4] PHI_SHIFT, checked with ``CONE``
+0x005          ``PHI_ORIGIN``     RW      [10:0] signed, from -720 to 719; other values are forbidden
+0x006          ``BIN_SHIFT``      RW      [2:0] ETA_SHIFT, [6:4] PHI_SHIFT (7 is refused), checked with ``CONE``
 0x007          ``CONE``           RW      [14:0] DR2_CUT, checked with ``BIN_SHIFT``
 0x008          ``FEATURE_SHIFT``  RW      [2:0]
 0x010          ``CNT_BIN_FULL``   R, WC   charged candidates dropped because their bin held four
 0x011          ``CNT_OUTSIDE``    R, WC   charged candidates outside the 8 x 16 bins
 0x012          ``CNT_OVER_CAP``   R, WC   neutrals taken over the cap and not weighted
 0x013          ``CNT_UNPAIRED``   R, WC   neutral candidates dropped for want of their charged event
-0x014          ``CNT_WEIGHTS``    R, WC   weight words sent
+0x014          ``CNT_WEIGHTS``    R, WC   weight words transferred
 0x020 + k      ``STAGE[k]``       RW      k from 0 to 7: bits [32k+31:32k] of the 256-bit staging word
 0x028          ``COMMIT``         W       [5:0] word address: the staging word is written there (see Resets)
 0x029          ``FETCH``          W       [5:0] word address: that word is read into the staging word
@@ -134,7 +134,7 @@ address        name               access  fields
 0x121 + 64s    ``SHIFT[s]``       RW      [3:0] S1, [7:4] S2, [11:8] S3
 =============  =================  ======  ==============================================================
 
-``s`` is the weight set, 0 or 1. Fields not listed read as zero. The counters are 16 bits wide, stop at 0xFFFF, and are cleared by any write (WC). Every register but ``ID`` is cleared by a core reset. The weight memory keeps its contents through a reset.
+``s`` is the weight set, 0 or 1. Fields not listed read as zero and are ignored on writes. The counters are 16 bits wide, stop at 0xFFFF, and are cleared by any write (WC). Every register but ``ID`` is cleared by a core reset. The weight memory keeps its contents through a reset.
 
 ``STATUS``
 
@@ -146,11 +146,11 @@ bit    name              meaning
 2      ``SET0_LOADED``   a commit to set 0 was executed since reset or BIST
 3      ``SET1_LOADED``   a commit to set 1 was executed since reset or BIST
 4      ``ERR_SET_BUSY``  sticky: a commit or parameter write to a busy set was refused
-5      ``ERR_CONE``      sticky: a ``BIN_SHIFT`` or ``CONE`` write was refused
+5      ``ERR_CONE``      sticky: a ``BIN_SHIFT`` or ``CONE`` write was refused by the cone rule or for PHI_SHIFT 7
 6      ``BIST_REFUSED``  sticky: a BIST start was refused because the engine was not idle
 7      ``BIST_DONE``     sticky: a BIST run has ended
 8      ``BIST_FAIL``     sticky: a BIST run found a fault
-9      ``IDLE``          no event or neutral is in flight and no word is held
+9      ``IDLE``          no event, neutral or untransferred weight word is in flight and no word is held
 10     ``ERR_UNSTAGED``  sticky: a commit was refused because the staging word was not wholly written or fetched since the last core reset
 =====  ================  ==========================================================================
 
@@ -159,7 +159,7 @@ Writing 1 to bits 4 to 8 and 10 clears them.
 Weight sets
 ~~~~~~~~~~~
 
-Set ``s`` is busy from the cycle after the first charged word of an event that took ``s`` until that event's bank half is freed and its last weight word has left the array. Weight-memory words 32s to 32s+31 belong to set ``s``, as do ``B1[s]``, ``B2[s]``, ``W3[s]``, ``B3[s]`` and ``SHIFT[s]``. A ``COMMIT`` to a word of a busy set, or a write to a parameter of a busy set, is acknowledged at once, changes nothing and sets ``ERR_SET_BUSY``. Loads therefore go to the idle set, and software then changes ``SET_SELECT``, which takes effect at the next event's first charged word. ``FETCH`` is allowed at any time. Reads of the staging word return what the last write or ``FETCH`` left there.
+Set ``s`` is busy from the cycle after the first charged word of an event that took ``s`` until that event's bank half is freed and its last weight word has been transferred. Weight-memory words 32s to 32s+31 belong to set ``s``, as do ``B1[s]``, ``B2[s]``, ``W3[s]``, ``B3[s]`` and ``SHIFT[s]``. A ``COMMIT`` to a word of a busy set, or a write to a parameter of a busy set, is acknowledged at once, changes nothing and sets ``ERR_SET_BUSY``. Loads therefore go to the idle set, and software then changes ``SET_SELECT``, which takes effect at the next event's first charged word. ``FETCH`` is allowed at any time. Reads of the staging word return what the last write or ``FETCH`` left there.
 
 ``COMMIT`` and ``FETCH`` use the weight memory in a cycle in which the array does not read it: the gap cycle of a frame, or any cycle without a frame. A commit that meets the array's reads of the same word is therefore either before or after them, and only a commit to the idle set is executed, so no event sees a half-written set.
 
@@ -173,7 +173,7 @@ All other bytes are ignored.
 Cone rule
 ~~~~~~~~~
 
-``DR2_CUT`` must not exceed the square of half the narrower bin, so a write to ``BIN_SHIFT`` or ``CONE`` is refused when the new pair of values breaks DR2_CUT <= 4^(m - 1), with m the smaller of ETA_SHIFT and PHI_SHIFT. With m = 0 only a cut of 0 is accepted. A refused write is acknowledged, changes nothing and sets ``ERR_CONE``. The rule is checked on both registers, so no order of writes can break it.
+``DR2_CUT`` must not exceed the square of half the narrower bin, so a write to ``BIN_SHIFT`` or ``CONE`` is refused when the new pair of values breaks DR2_CUT <= 4^(m - 1), with m the smaller of ETA_SHIFT and PHI_SHIFT. With m = 0 only a cut of 0 is accepted. A ``BIN_SHIFT`` write with PHI_SHIFT 7 is refused as well, because the window cannot serve phi bins that span more than the ring (Bhiwandi-PUW plan, section Window). A refused write is acknowledged, changes nothing and sets ``ERR_CONE``. The rule is checked on both registers, so no order of writes can break it. Releases 1.0 to 1.2 accept PHI_SHIFT 7, and their window does not follow the ring at PHI_ORIGIN, so a neutral within a cone radius below PHI_ORIGIN gets no neighbours across it and a wrong weight.
 
 BIST
 ~~~~
@@ -185,7 +185,7 @@ Resets
 
 Both resets are synchronized to their own clock and act synchronously, because the ASAP7 scan flip-flops have no asynchronous reset. A reset takes effect at the third rising edge of its clock after the pin falls and ends at the third rising edge after the pin rises, so a reset pulse must last at least three cycles of its clock. "While the reset is asserted" below means between those two edges, and "the first cycle after the reset" is the cycle that follows the second.
 
-``rst_n`` resets the core domain alone. While it is asserted, ``ch_ready``, ``nu_ready`` and ``wt_valid`` are low. Events, neutrals and weights in flight are lost, and the registers return to their reset values. After the reset each stream drops its words up to and including the first ``last`` word, so both streams start again at an event boundary, and the pairing rule sorts out a stream that starts one event ahead of the other.
+``rst_n`` resets the core domain alone. While it is asserted, ``ch_ready``, ``nu_ready`` and ``wt_valid`` are low. Events, neutrals and weights in flight are lost, and the registers return to their reset values. After the reset each stream drops its words up to and including the first ``last`` word, so both streams start again at an event boundary, and the pairing rule sorts out a stream that starts one event ahead of the other. During that drop ``nu_ready`` does not wait for a closed event, and a BIST run does not end it.
 
 A core reset clears the staging word but not the weight memory. A ``COMMIT`` is therefore executed only if all eight ``STAGE`` registers have been written, or a ``FETCH`` executed, since the last core reset. Otherwise it is acknowledged at once, changes nothing and sets ``ERR_UNSTAGED``, so the weight memory never receives a word that was not wholly staged since that reset. A ``COMMIT`` to a busy set that is also unstaged sets both ``ERR_SET_BUSY`` and ``ERR_UNSTAGED``. After a core reset, software stages the whole word again before it commits.
 
@@ -206,9 +206,9 @@ A BIST run that a core reset cuts short leaves the memories with part of the tes
 
 While the core reset is asserted, ``reg_ack`` rises only for an access that the core acknowledged before the reset took effect. The acknowledge passes a two-stage synchronizer and a register on ``reg_clk``, so ``reg_ack`` rises at the latest at the third rising edge of ``reg_clk`` after the reset takes effect. A request that rises while the core reset is asserted is held, and it is executed and acknowledged after the reset ends. The first access after the reset, including one whose ``reg_req`` rises in the first ``reg_clk`` cycle after it, is executed normally.
 
-When both resets meet an access, the register reset's rules below apply. An access in flight is then executed or not, and a refused or abandoned one sets no ``STATUS`` bit.
+Both resets meet an access when the register reset takes effect while the core reset is asserted. The register reset's rules below then apply. An access in flight is executed or not, an access that the register reset withdrew is not executed, and a refused, abandoned or withdrawn one sets no ``STATUS`` bit. When the core reset ends first, the core may execute the access under the core reset's rules, ``STATUS`` bits included, before the register reset takes effect. In releases 1.0 to 1.2 a withdrawn access can still be executed, ``STATUS`` bits included, when the core reset ends within about two core cycles after the register reset takes effect (a withdrawn ``COMMIT`` is then refused and sets ``ERR_UNSTAGED``).
 
-``reg_rst_n`` resets the register domain alone. While it is asserted ``reg_ack`` is low. An access in flight when it is asserted is either executed entirely or not at all, and a read has no side effect. After the reset ends, the register domain first waits until the core has finished any access it had seen and has lowered its acknowledge. The first request after the reset, even one raised in the first ``reg_clk`` cycle, is held until then and is then executed and acknowledged normally. So an acknowledge of an old access can never complete a new one.
+``reg_rst_n`` resets the register domain alone. While it is asserted ``reg_ack`` is low. An access in flight when it is asserted is either executed entirely or not at all, and a read has no side effect. After the reset ends, the register domain first waits until the core has finished any access it had seen and has lowered its acknowledge. The first request after the reset, even one raised in the first ``reg_clk`` cycle, is held until then and is then executed and acknowledged normally. A ``reg_req`` that is still high when the reset ends is a new access. So an acknowledge of an old access can never complete a new one.
 
 =================================  =================================================================
 ``reg_rst_n`` asserted             outcome of the access in flight

@@ -23,11 +23,15 @@ An outside candidate is dropped and counted in ``CNT_OUTSIDE``. Bin (e, p) keeps
 Window
 ~~~~~~
 
-For a neutral, ``de`` and ``dp`` are formed as above, and ``en = de >> eta_shift`` and ``pn = dp >> phi_shift`` (either may lie outside the bins). The window's lower eta bin is ``e0 = en - 1`` when the neutral lies in the lower half of its bin (``eta_shift > 0`` and bit ``eta_shift - 1`` of ``de`` is 0), and ``e0 = en`` otherwise. ``p0`` follows from ``pn`` in the same way. The window holds the bins e0 and e0 + 1 by p0 and p0 + 1. Bins outside the 8 x 16 grid are empty.
+For a neutral, ``de`` and ``dp`` are formed as above, and ``dp`` is then taken as ``dp - 1440`` when it is 1280 or more, so it runs from -160 to 1279. Then ``en = de >> eta_shift`` and ``pn = dp >> phi_shift`` (either may lie outside the bins). The window's lower eta bin is ``e0 = en - 1`` when the neutral lies in the lower half of its bin (``eta_shift > 0`` and bit ``eta_shift - 1`` of ``de`` is 0), and ``e0 = en`` otherwise. ``p0`` follows from ``pn`` and ``dp`` in the same way. The window holds the bins e0 and e0 + 1 by p0 and p0 + 1. Bins outside the 8 x 16 grid are empty.
 
 The gather reads the window in two cycles. In cycle ``s`` (0 or 1) every bank returns candidate ``n = 2s + n[0]`` of one window bin. Each candidate gets the gather index ``j = 8 s + b``, which breaks ties in the sorter. A candidate is present when its bin is inside the grid and n is below the bin's count.
 
-Because the cone radius is at most half a bin, the window always holds every charged candidate that can lie in the cone. For example, with 64-LSB bins a neutral 10 LSB above the lower edge of its bin uses the bin below and its own, and a cone of radius 32 reaches 22 LSB into the bin below.
+Because the cone radius is at most half a bin, and the step on ``dp`` brings a neutral just below ``phi_origin`` next to phi bin 0, the window holds every charged candidate that can lie in the cone. For example, with 64-LSB bins a neutral 10 LSB above the lower edge of its bin uses the bin below and its own, and a cone of radius 32 reaches 22 LSB into the bin below.
+
+The step on ``dp`` follows the ring at ``phi_origin``. The register port refuses a ``phi_shift`` of 7 (interface, Cone rule), so the phi bins end at an offset of 1023 or below and the cone radius is at most 32 LSB. A neutral whose cone reaches the last bin has an offset of at most 1055 and keeps it, while a neutral within a cone radius below ``phi_origin`` has an offset of 1408 or more and is moved. A moved neutral can have in-cone charged candidates only in phi bin 0, across ``phi_origin``, and its window holds that bin. For example, with ``phi_shift`` 6 and ``phi_origin`` 0 a neutral at phi -5 has ``dp`` = 1435, taken as -5. Then ``pn`` = -1 and the neutral lies in the upper half of its bin, so the window holds phi bins -1 and 0 and sees a charged candidate at phi 5 in bin 0 (dphi = 10). With a ``phi_shift`` of 7 the 16 bins would span 2048 LSB, longer than the 1440 LSB ring, and a neutral near the end of the ring could need three phi bins.
+
+Releases 1.0 to 1.2 leave out the step on ``dp`` and accept a ``phi_shift`` of 7, so their window does not follow the ring at ``phi_origin``. A neutral within a cone radius below it gets no neighbours from across it and a wrong weight (the neutral of the example reads phi bins 21 and 22, outside the grid).
 
 Distance and features
 ~~~~~~~~~~~~~~~~~~~~~
@@ -40,7 +44,7 @@ For each present candidate, with c for the charged candidate and n for the neutr
 * ``dr2 = ceta^2 + cphi^2`` (15 bits, unsigned).
 * The candidate is in the cone when ``dr2 <= cut``.
 
-The clamp cannot move a candidate into the cone, because the cone rule keeps ``cut`` at most 4096 and 127^2 is larger. The five INT8 features of an in-cone neighbour are:
+The clamp cannot move a candidate into the cone, because the cone rule keeps ``cut`` at most 1024 (4096 in releases 1.0 to 1.2) and 127^2 is larger. The five INT8 features of an in-cone neighbour are:
 
 =====  ==========  ==============================================
 f      feature     value

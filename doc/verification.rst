@@ -126,6 +126,19 @@ In the same run the mutant check caught 28 of 30 mutants over all modules and 19
 
 The L = 32 command files are checked against the generator by ``make cases-check`` but are not simulated, because the RTL is built at 28 lanes.
 
+Release 1.3
+-----------
+
+Release 1.3's bench is release 1.1's with two changes (``rev3/tb.patch``), and it reads its command files from ``tests/cases/rev3/lL``, which the generator writes from the reference model with the mended window rule. Seven of the nine command files are the same as release 1.1's. The bench takes twelve runs at most, so no run is added:
+
+* ``edges`` also holds the window cases. ``BIN_SHIFT`` 0x77 and a cut of 4096 on 64-LSB bins are refused with ``ERR_CONE``. Neutrals just below ``PHI_ORIGIN`` see charged candidates across it, one exactly at the cut and one just outside, for ``PHI_SHIFT`` 1 to 6 and origins from -720 to 719. A neutral past the grid's far end sees bin 15, and one in the gap of the ring sees nothing. Under the old rule 22 of the run's 68 weights would differ.
+* ``virus`` uses 64-LSB bins and a cut of 1024, since ``PHI_SHIFT`` 7 is refused. Its neighbours sit 21 and 22 LSB from the neutral, so they stay in the cone and their features still flip every bit. The model's toggle figure is 18.9 bits per lane and cycle at 28 lanes, as for the old virus, but the output weight is now a constant.
+* ``access_reset`` ends with trials in which both resets meet one access. ``reg_rst_n`` falls 5 ns before a ``reg_clk`` edge R0 and rises 35 ns after it, so the register reset takes effect at R2. The host raises ``reg_req`` at R0, ``rst_n`` falls 2 ns after R0, and the core reset ends at a chosen phase around R2, found within 25 ps by letting the two clocks drift. The phase runs in eighths of a core cycle from 4 cycles before R2 to 8 after it for a ``COMMIT``, and from 2 before to 4 after for a ``FETCH``, a ``CONE`` write and a read. After both resets the bench checks that ``reg_ack`` never rose for the withdrawn access, reads ``ID``, sends an empty ``last`` word on each stream and reads ``STATUS``. When the core reset was still asserted at R2, ``STATUS`` must be exactly ``IDLE``, and the staging word and weight memory must show that nothing was executed. When the core reset ended first, the access may have been executed.
+
+Run rev3-bench-1 is sign-off's lock, design, bench, coverage and mutant checks on release 1.3's sources (``make bench-rev3``). Every run passed, with 145 cycles per event and a latency of 54 cycles. Lines and branches were covered in full (755 and 342), and the mutant check caught 28 of 30 over all modules and 19 of 20 in control logic. Its survivors are mutants 3, 9 and 97 of run bench-1, described below, and the draw put no mutant in release 1.3's new logic.
+
+In run rev3-probe-1 we built release 1.3's bench with Verilator on release 1.2's RTL. ``access_reset`` found 32 faults, each a ``COMMIT`` or ``FETCH`` executed when the core reset ended in the first two core cycles after the register reset took effect (``STATUS`` 0x600 for 0x200), and ``edges`` failed on a weight word. In run rev3-probe-2 the same bench on release 1.3's RTL with the wait after a core reset cut to one cycle (``awake`` taken from the first stage) found 16 faults, a ``COMMIT`` or ``FETCH`` executed in each of the eight phases of the first core cycle after R2. These probes changed copies outside the repository.
+
 Known weaknesses
 ----------------
 

@@ -76,13 +76,19 @@ REV2_CHECKS = CHECKS_BUILD=$(REV2_BUILD) CHECKS_OUT=$(REV2_ROOT)/build/checks-re
 checks-rev2:
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) $(REV2_CHECKS)
 
-signoff-rev2: rev2 eco1
+# One level signed off alone: level name, configuration, release, checks
+# target and its variables. The whole run and our checks go side by side.
+define level_signoff
 	mkdir -p build/signoff
-	{ $(SIGNOFF) run $(REV2_CONFIG) -j $(SIGNOFF_LEVEL_CORES) --record --out build/signoff/puw_engine_rev2 \
-	    > build/signoff/puw_engine_rev2.log 2>&1; echo $$? > build/signoff/puw_engine_rev2.status; } & \
-	{ $(MAKE) --no-print-directory checks-rev2 > build/checks-rev2.log 2>&1; echo $$? > build/checks-rev2.status; }; \
+	{ $(SIGNOFF) run $(2) -j $(SIGNOFF_LEVEL_CORES) --record --out build/signoff/$(1) \
+	    > build/signoff/$(1).log 2>&1; echo $$? > build/signoff/$(1).status; } & \
+	{ $(MAKE) --no-print-directory $(4) > build/$(4).log 2>&1; echo $$? > build/$(4).status; }; \
 	wait; \
-	$(MAKE) --no-print-directory check-ir-map $(REV2_CHECKS) >> build/checks-rev2.log 2>&1 || echo 2 > build/checks-rev2.status
-	@echo "== sign-off, release 1.2"; tail -n 1 build/signoff/puw_engine_rev2.log
-	@echo "== own checks, release 1.2"; grep -E '^(FIGURE|FAIL|PASS|SCAN|FOUR_STATE)' build/checks-rev2.log || true
-	@for status in build/signoff/puw_engine_rev2.status build/checks-rev2.status; do test "$$(cat $$status)" = 0 || exit 1; done
+	$(MAKE) --no-print-directory check-ir-map $(5) >> build/$(4).log 2>&1 || echo 2 > build/$(4).status
+	@echo "== sign-off, release $(3)"; tail -n 1 build/signoff/$(1).log
+	@echo "== own checks, release $(3)"; grep -E '^(FIGURE|FAIL|PASS|SCAN|FOUR_STATE)' build/$(4).log || true
+	@for status in build/signoff/$(1).status build/$(4).status; do test "$$(cat $$status)" = 0 || exit 1; done
+endef
+
+signoff-rev2: rev2 eco1
+	$(call level_signoff,puw_engine_rev2,$(REV2_CONFIG),1.2,checks-rev2,$(REV2_CHECKS))

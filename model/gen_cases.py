@@ -11,8 +11,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import puw_model as model
 from puw_model import (BIST, CNT_BIN_FULL, CNT_OUTSIDE, CNT_OVER_CAP, CNT_UNPAIRED, CNT_WEIGHTS, COMMIT,
-                       CONE, CTRL, BIN_SHIFT, ETA_ORIGIN, FEATURE_SHIFT, FETCH, ID, PHI_ORIGIN, STAGE,
-                       STATUS, Config, Engine, StreamWord, WeightSet)
+                       CONE, CTRL, BIN_SHIFT, ERR_CONE, ETA_ORIGIN, FEATURE_SHIFT, FETCH, ID, PHI_ORIGIN,
+                       STAGE, STATUS, Config, Engine, StreamWord, WeightSet)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -45,9 +45,9 @@ class Region:
         self.cut = cut
         self.fshift = fshift
 
-    def config(self, set_select=0):
+    def config(self, set_select=0, ring_window=False):
         return Config(set_select, self.eta_origin, self.phi_origin, self.eta_shift, self.phi_shift,
-                      self.cut, self.fshift)
+                      self.cut, self.fshift, ring_window)
 
     def eta_width(self):
         return 1 << self.eta_shift
@@ -68,6 +68,12 @@ class Region:
 STANDARD = Region(eta_origin=-256, phi_origin=-512, eta_shift=6, phi_shift=6, cut=1024, fshift=2)
 EDGES = Region(eta_origin=-128, phi_origin=600, eta_shift=5, phi_shift=5, cut=256, fshift=1)
 VIRUS = Region(eta_origin=-512, phi_origin=-720, eta_shift=7, phi_shift=7, cut=4096, fshift=0)
+
+# Release 1.3 refuses PHI_SHIFT 7, so its virus uses 64-LSB bins and the largest cut they allow,
+# and the neighbours move in to fit the smaller cone.
+VIRUS_RING = Region(eta_origin=-512, phi_origin=-720, eta_shift=6, phi_shift=6, cut=1024, fshift=0)
+
+WRAP = Region(eta_origin=0, phi_origin=0, eta_shift=6, phi_shift=6, cut=1024, fshift=0)
 
 
 # Event data
@@ -247,19 +253,21 @@ def checkerboard_image(lanes):
 # Case writer
 
 class Case:
-    def __init__(self, name, lanes, seed):
+    def __init__(self, name, lanes, seed, release=""):
         self.name = name
         self.lanes = lanes
+        self.release = release
+        self.ring_window = release == "rev3"
         self.cap = model.neutral_cap(lanes)
         self.frame = model.frame_cycles(lanes)
-        self.engine = Engine(lanes)
+        self.engine = Engine(lanes, ring_window=self.ring_window)
         self.rng = random.Random(seed)
         self.lines = [HEADER]
         self.number = 0
         self.gaps = (0, 0)
         self.weights = []
         self.toggles = []
-        self.stats = dict(charged=0, neutral=0, expected=0, optional=0, accesses=0)
+        self.stats = dict(charged=0, neutral=0, expected=0, optional=0, accesses=0, moved=0, changed=0)
         self.clock = 0
         self.stream_end = 0
 
@@ -319,10 +327,30 @@ class Case:
     def event(self, charged, neutral, number=None, measured=(), optional=False, network=None):
         if number is None:
             number = self.next_number()
+        if self.ring_window:
+            self.compare_rules(charged, neutral, number)
         self.queue(pack_list(charged, number), pack_list(neutral, number), measured, optional)
         if network is not None:
             self.record_toggles(charged, neutral, number, network)
         return number
+
+    def compare_rules(self, charged, neutral, number):
+        """Counts the neutrals whose network input, and whose weight, the window rule changes."""
+        config = self.engine.config()
+        network = self.engine.weight_set(config.set_select)
+        results = []
+        for ring_window in (False, True):
+            config.ring_window = ring_window
+            event = model.ChargedEvent(number, config)
+            for particle in charged:
+                event.add(StreamWord(particle.pt, particle.eta, particle.phi))
+            inputs = [model.network_input(model.leading_neighbours(event, StreamWord(0, particle.eta,
+                                                                                     particle.phi)))
+                      for particle in neutral[:self.cap]]
+            results.append((inputs, [network.weight(x) for x in inputs]))
+        (flat_inputs, flat_weights), (ring_inputs, ring_weights) = results
+        self.stats["moved"] += sum(a != b for a, b in zip(flat_inputs, ring_inputs))
+        self.stats["changed"] += sum(a != b for a, b in zip(flat_weights, ring_weights))
 
     def traffic(self, region, events, neutrals, optional=False, pileup=4, cluster=(2, 6)):
         for _ in range(events):
@@ -467,7 +495,7 @@ class Case:
         self.emit("end")
 
     def save(self, cases):
-        folder = os.path.join(cases, "l%d" % self.lanes)
+        folder = os.path.join(cases, self.release, "l%d" % self.lanes)
         os.makedirs(folder, exist_ok=True)
         with open(os.path.join(folder, self.name + ".cmd"), "w") as handle:
             handle.write("\n".join(self.lines) + "\n")
@@ -483,6 +511,17 @@ class Case:
 
 
 # Runs
+
+def load_set0(case, region):
+    image = compact_image(case.rng, case.lanes)
+    network = network_for(case.rng, image, case.lanes, region)
+    case.comment("configuration and weight set 0")
+    case.configure(region)
+    case.load_parameters(0, network)
+    case.load_image(0, image)
+    case.gap(0, 0)
+    return image, network
+
 
 def run_workload(case):
     lanes = case.lanes
@@ -555,9 +594,9 @@ def run_latency(case):
     case.end()
 
 
-def virus_pattern(rng, lanes, image, count):
+def virus_pattern(rng, lanes, image, count, reach):
     """Neighbour layouts whose features flip as many operand bits as the sorted order allows."""
-    quadrants = ((44, 44), (44, -45), (-45, 44), (-45, -45))
+    quadrants = ((reach, reach), (reach, -1 - reach), (-1 - reach, reach), (-1 - reach, -1 - reach))
     levels = (127, 64, 63, 0)
     best = None
     for _ in range(count):
@@ -624,9 +663,13 @@ def virus_network(lanes, image, inputs):
 
 def run_virus(case):
     lanes = case.lanes
-    region = VIRUS
+    region = VIRUS_RING if case.ring_window else VIRUS
+    width = region.eta_width()
     image = checkerboard_image(lanes)
-    ranks, places = virus_pattern(case.rng, lanes, image, 800)
+
+    # Neighbours at (reach, reach) and (-1 - reach, -1 - reach) flip every feature bit and stay in the cone
+    reach = math.isqrt(region.cut // 2) - 1
+    ranks, places = virus_pattern(case.rng, lanes, image, 800, reach)
 
     # Neighbours of the even neutrals sit in the opposite quadrants of the odd ones
     def neighbours(eta, phi, odd):
@@ -638,11 +681,14 @@ def run_virus(case):
             group.append(Particle(pt, eta + deta, phi + dphi, pid=5 if rank % 2 else 2))
         return group
 
-    corners = [(-384 + 256 * a, -592 + 256 * b) for a in range(4) for b in range(5)]
+    # Each neutral sits on the lower edge of an odd bin, so its window is that bin and the one below
+    phi_bins = min(model.PHI_BINS, model.PHI_TURN // width)
+    corners = [(region.eta_origin + width + 2 * width * a, region.phi_origin + width + 2 * width * b)
+               for a in range(model.ETA_BINS // 2) for b in range(phi_bins // 2)]
     inputs = []
     for odd in (False, True):
         eta, phi = corners[0]
-        event = model.ChargedEvent(0, region.config())
+        event = model.ChargedEvent(0, region.config(ring_window=case.ring_window))
         for particle in falling_pt(neighbours(eta, phi, odd)):
             event.add(StreamWord(particle.pt, particle.eta, particle.phi))
         inputs.append(model.network_input(model.leading_neighbours(event, StreamWord(0, eta, phi))))
@@ -665,9 +711,11 @@ def run_virus(case):
             neutral.append(Particle(0x2AAA if odd else 0x1555, eta, phi, pid=7 if odd else 0))
 
         # Fillers outside the grid or in bins no window reads, with bit patterns that alternate
-        free = [(-512 + 128 * a + 64, -720 + 128 * b + 64) for a in range(8) for b in range(11)
-                if not any(abs(-512 + 128 * a + 64 - eta) < 192 and abs(-720 + 128 * b + 64 - phi) < 192
-                           for eta, phi in chosen)]
+        free = [(region.eta_origin + width * a + width // 2, region.phi_origin + width * b + width // 2)
+                for a in range(model.ETA_BINS) for b in range(phi_bins)]
+        free = [(eta, phi) for eta, phi in free
+                if not any(abs(eta - near_eta) < 3 * width // 2 and abs(phi - near_phi) < 3 * width // 2
+                           for near_eta, near_phi in chosen)]
         for k in range(140 - len(charged)):
             odd = k % 2
             if k % 3 == 2 and free:
@@ -715,7 +763,7 @@ def run_backpressure(case):
     case.end()
 
 
-def run_edges(case):
+def run_edges(case, finish=True):
     lanes = case.lanes
     region = EDGES
     image = compact_image(case.rng, lanes)
@@ -799,7 +847,8 @@ def run_edges(case):
     case.check_counters()
     case.clear_counters()
     case.read(STATUS, STATUS_FIELDS)
-    case.end()
+    if finish:
+        case.end()
 
 
 def run_registers(case):
@@ -938,15 +987,8 @@ def run_registers(case):
 
 
 def run_core_reset(case):
-    lanes = case.lanes
     region = STANDARD
-    image = compact_image(case.rng, lanes)
-    network = network_for(case.rng, image, lanes, region)
-    case.comment("configuration and weight set 0")
-    case.configure(region)
-    case.load_parameters(0, network)
-    case.load_image(0, image)
-    case.gap(0, 0)
+    _, network = load_set0(case, region)
 
     case.comment("traffic")
     case.traffic(region, 3, case.cap)
@@ -1070,15 +1112,8 @@ def run_reg_reset(case):
 
 
 def run_bist(case):
-    lanes = case.lanes
     region = STANDARD
-    image = compact_image(case.rng, lanes)
-    network = network_for(case.rng, image, lanes, region)
-    case.comment("configuration and weight set 0")
-    case.configure(region)
-    case.load_parameters(0, network)
-    case.load_image(0, image)
-    case.gap(0, 0)
+    image, _ = load_set0(case, region)
 
     case.comment("BIST start in mid-event is refused, traffic goes on")
     case.traffic(region, 2, case.cap)
@@ -1114,6 +1149,103 @@ def run_bist(case):
     case.end()
 
 
+def run_phi_wrap(case):
+    load_set0(case, WRAP)
+
+    case.comment("PHI_SHIFT 7 is refused and the kept 64-LSB bins refuse a cut of 4096")
+    case.write(ETA_ORIGIN, 0)
+    case.write(PHI_ORIGIN, 0)
+    case.write(BIN_SHIFT, 0x77, accepted=False)
+    case.read(BIN_SHIFT)
+    case.read(STATUS, ERR_CONE)
+    case.write(CONE, 4096, accepted=False)
+    case.read(CONE)
+    case.write(FEATURE_SHIFT, 0)
+    case.write(STATUS, ERR_CONE)
+    case.read(STATUS, ERR_CONE)
+
+    case.comment("PHI_SHIFT 7 is refused under a cut of 0, which the cone rule alone accepts")
+    case.write(CONE, 0)
+    case.write(BIN_SHIFT, 0x70, accepted=False)
+    case.write(BIN_SHIFT, 0xF6, accepted=False)
+    case.read(BIN_SHIFT)
+    case.read(STATUS, ERR_CONE)
+    case.write(STATUS, ERR_CONE)
+    case.write(BIN_SHIFT, 0x67)
+    case.write(BIN_SHIFT, 0x66)
+    case.write(CONE, 1024)
+    case.read(BIN_SHIFT)
+    case.read(STATUS, ERR_CONE)
+
+    # Rank 0 of the neutral's input is (127, 0, 20, 127, 64), as the window now reads bin 0
+    case.comment("the geometry that PHI_SHIFT 7 lost, on 64-LSB bins")
+    charged = [Particle(3000, 200, 10)]
+    neutral = [Particle(50, 200, -10)]
+    event = model.ChargedEvent(0, case.engine.config())
+    event.add(StreamWord(3000, 200, 10))
+    x = model.network_input(model.leading_neighbours(event, StreamWord(0, 200, -10)))
+    assert x[:5] == [127, 0, 20, 127, 64] and not any(x[5:]), x
+    case.event(charged, neutral)
+
+    case.comment("phi 5 seen from phi -5 across PHI_ORIGIN, and the same across ETA_ORIGIN")
+    case.event([Particle(3000, 100, 5)], [Particle(50, 100, -5)])
+    case.event([Particle(3000, 5, 100)], [Particle(50, -5, 100)])
+    case.sent()
+
+    # Neutrals in eta bins 0, 2, 4, 6 and 7, in the upper half of each, so no two windows share a bin
+    origins = {1: -720, 2: 719, 3: -403, 4: -715, 5: 704, 6: -720}
+    for phi_shift in range(1, model.PHI_SHIFT_LIMIT + 1):
+        width = 1 << phi_shift
+        radius = width // 2
+        end = model.PHI_BINS * width
+        setting = Region(eta_origin=-200, phi_origin=origins[phi_shift], eta_shift=6, phi_shift=phi_shift,
+                         cut=radius * radius, fshift=0)
+        case.comment("PHI_SHIFT %d, PHI_ORIGIN %d, cut %d" % (phi_shift, setting.phi_origin, setting.cut))
+        case.configure(setting)
+        rows = [setting.eta_origin + 64 * b + 32 for b in (0, 2, 4, 6, 7)]
+        origin = setting.phi_origin
+        charged = [
+            # Just below PHI_ORIGIN, one neighbour at the cut and one just outside it
+            Particle(300, rows[0], origin + radius - 1), Particle(400, rows[0], origin + radius),
+            # At the lowest offset that still reads bin 0, one at the cut and one a step out in eta
+            Particle(310, rows[1], origin), Particle(410, rows[1] + 1, origin),
+            # In the cone but below bin 0, so it is counted outside and never seen
+            Particle(420, rows[1], origin - 1),
+            # Past the far end of the grid, bin 15 at the cut and just outside it
+            Particle(320, rows[2], origin + end - radius), Particle(430, rows[2], origin + end - radius - 1),
+            # Diagonal across PHI_ORIGIN
+            Particle(330, rows[4] - 1, origin + max(radius - 2, 0)),
+        ]
+        neutral = [Particle(20, rows[0], origin - 1), Particle(21, rows[1], origin - radius),
+                   Particle(22, rows[2], origin + end), Particle(23, rows[3], origin + 1200),
+                   Particle(24, rows[4], origin - 1)]
+        case.event(falling_pt(charged), neutral)
+        case.sent()
+
+    case.comment("PHI_SHIFT 6, PHI_ORIGIN 719, neutrals on both sides of phi -720")
+    setting = Region(eta_origin=-200, phi_origin=719, eta_shift=6, phi_shift=6, cut=1024, fshift=0)
+    case.configure(setting)
+    rows = [setting.eta_origin + 64 * b + 32 for b in (0, 2, 4, 6)]
+    charged = [Particle(300, rows[0], 719), Particle(290, rows[0] + 3, -720), Particle(280, rows[0], -700),
+               Particle(270, rows[1], -706), Particle(260, rows[2], 302), Particle(250, rows[2], 290)]
+    neutral = [Particle(20, rows[0], 718), Particle(21, rows[1], 705), Particle(22, rows[1], -720),
+               Particle(23, rows[2], 303), Particle(24, rows[3], 360)]
+    case.event(falling_pt(charged), neutral)
+    case.drain()
+
+    case.comment("counters and status")
+    case.check_counters()
+    case.read(STATUS, STATUS_FIELDS)
+    case.end()
+
+
+# The bench takes twelve runs at most, so release 1.3's window cases follow
+# the edge cases in one run
+def run_edges_ring(case):
+    run_edges(case, finish=False)
+    run_phi_wrap(case)
+
+
 RUNS = (
     ("workload", run_workload),
     ("latency", run_latency),
@@ -1125,6 +1257,8 @@ RUNS = (
     ("reg_reset", run_reg_reset),
     ("bist", run_bist),
 )
+RING_RUNS = tuple((name, run_edges_ring if name == "edges" else run) for name, run in RUNS)
+RELEASE_RUNS = (("", RUNS), ("rev3", RING_RUNS))
 
 
 def spread(weights):
@@ -1138,21 +1272,28 @@ def spread(weights):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the bench's command files.")
-    parser.add_argument("--out", default=CASES, help="folder of the l28 and l32 sets")
+    parser.add_argument("--out", default=CASES, help="folder of the l28 and l32 sets, with rev3 beneath it")
     cases = parser.parse_args().out
     summary = []
-    for seed, (name, run) in enumerate(RUNS):
-        for lanes in LANE_COUNTS:
-            case = Case(name, lanes, 1000 * (seed + 1) + lanes)
-            run(case)
-            case.save(cases)
-            stats = case.stats
-            toggles = "%.1f" % model.operand_toggles(case.toggles) if case.toggles else "-"
-            summary.append("%-12s L%d  lines %5d  ch %5d  nu %4d  exp %4d  opt %3d  access %4d  cycles ~%6d  "
-                           "toggles %s  weights: %s" % (name, lanes, len(case.lines), stats["charged"],
-                                                        stats["neutral"], stats["expected"], stats["optional"],
-                                                        stats["accesses"], case.clock, toggles,
-                                                        spread(case.weights)))
+    for release, runs in RELEASE_RUNS:
+        for seed, (name, run) in enumerate(runs):
+            for lanes in LANE_COUNTS:
+                case = Case(name, lanes, 1000 * (seed + 1) + lanes, release)
+                run(case)
+                case.save(cases)
+                stats = case.stats
+                toggles = "-"
+                if case.toggles:
+                    toggles = "%.1f (lane min %.1f)" % (model.operand_toggles(case.toggles),
+                                                        min(model.lane_toggles(case.toggles)))
+                rule = ""
+                if case.ring_window:
+                    rule = "  old rule: inputs %d weights %d" % (stats["moved"], stats["changed"])
+                summary.append("%-5s %-12s L%d  lines %5d  ch %5d  nu %4d  exp %4d  opt %3d  access %4d  "
+                               "cycles ~%6d  toggles %s%s  weights: %s"
+                               % (release or "-", name, lanes, len(case.lines), stats["charged"], stats["neutral"],
+                                  stats["expected"], stats["optional"], stats["accesses"], case.clock, toggles,
+                                  rule, spread(case.weights)))
     print("\n".join(summary))
 
 

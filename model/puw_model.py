@@ -9,6 +9,8 @@ PHI_BINS = 16
 BIN_DEPTH = 4
 PHI_TURN = 1440
 PHI_HALF_TURN = 720
+PHI_FOLD = 1280
+PHI_SHIFT_LIMIT = 6
 NEIGHBOURS = 8
 FEATURES = 5
 INPUTS = NEIGHBOURS * FEATURES
@@ -166,7 +168,10 @@ def output_word(weight, index, event):
 # Configuration snapshot
 
 class Config:
-    def __init__(self, set_select=0, eta_origin=0, phi_origin=0, eta_shift=0, phi_shift=0, cut=0, fshift=0):
+    """ring_window selects release 1.3's window rule, which folds a neutral's dp across PHI_ORIGIN."""
+
+    def __init__(self, set_select=0, eta_origin=0, phi_origin=0, eta_shift=0, phi_shift=0, cut=0, fshift=0,
+                 ring_window=False):
         self.set_select = set_select
         self.eta_origin = eta_origin
         self.phi_origin = phi_origin
@@ -174,6 +179,7 @@ class Config:
         self.phi_shift = phi_shift
         self.cut = cut
         self.fshift = fshift
+        self.ring_window = ring_window
 
 
 def cone_allowed(eta_shift, phi_shift, cut):
@@ -181,6 +187,11 @@ def cone_allowed(eta_shift, phi_shift, cut):
     if narrow == 0:
         return cut == 0
     return cut <= 4 ** (narrow - 1)
+
+
+def phi_shift_allowed(phi_shift, ring_window):
+    """Release 1.3 refuses PHI_SHIFT 7, whose 16 bins are longer than the ring."""
+    return not ring_window or phi_shift <= PHI_SHIFT_LIMIT
 
 
 # Binning
@@ -243,9 +254,17 @@ def window_start(offset, shift):
     return index
 
 
+def window_phi_offset(neutral, config):
+    """Release 1.3 puts a neutral in the top 160 LSB of the ring below bin 0, next to its neighbours."""
+    offset = phi_offset(neutral.phi, config)
+    if config.ring_window and offset >= PHI_FOLD:
+        offset -= PHI_TURN
+    return offset
+
+
 def window(neutral, config):
     e0 = window_start(eta_offset(neutral.eta, config), config.eta_shift)
-    p0 = window_start(phi_offset(neutral.phi, config), config.phi_shift)
+    p0 = window_start(window_phi_offset(neutral, config), config.phi_shift)
     return e0, p0
 
 
@@ -430,6 +449,11 @@ def operand_toggles(cycles):
     return toggled / pairs if pairs else 0.0
 
 
+def lane_toggles(cycles):
+    """The same figure for each lane alone."""
+    return [operand_toggles([[cycle[lane]] for cycle in cycles]) for lane in range(len(cycles[0]))]
+
+
 # Engine
 
 class NeutralEvent:
@@ -442,8 +466,9 @@ class NeutralEvent:
 
 
 class Engine:
-    def __init__(self, lanes):
+    def __init__(self, lanes, ring_window=False):
         self.lanes = lanes
+        self.ring_window = ring_window
         self.cap = neutral_cap(lanes)
         self.memory = [None] * MEMORY_WORDS
         self.outputs = []
@@ -483,7 +508,8 @@ class Engine:
                       eta_shift=self.bin_shift & 7,
                       phi_shift=self.bin_shift >> 4 & 7,
                       cut=self.cone,
-                      fshift=self.fshift)
+                      fshift=self.fshift,
+                      ring_window=self.ring_window)
 
     def count(self, address, amount=1):
         self.counters[address] = min(self.counters[address] + amount, COUNTER_MAX)
@@ -600,7 +626,8 @@ class Engine:
             self.phi_origin = data & 0x7FF
         elif address == BIN_SHIFT:
             value = data & 0x77
-            if not cone_allowed(value & 7, value >> 4, self.cone):
+            if not (cone_allowed(value & 7, value >> 4, self.cone)
+                    and phi_shift_allowed(value >> 4, self.ring_window)):
                 self.sticky |= ERR_CONE
                 return False
             self.bin_shift = value
@@ -801,6 +828,63 @@ def self_test():
     check("window half bin", window(StreamWord(eta=3 * 64 + 32, phi=64 + 31), config), (3, 0))
     check("window below grid", window_start(-5, 5), -1)
     check("window shift 0", window_start(9, 0), 9)
+
+    # Release 1.3 window across PHI_ORIGIN
+    ring = Config(eta_shift=6, phi_shift=6, cut=1024, ring_window=True)
+    flat = Config(eta_shift=6, phi_shift=6, cut=1024)
+    check("fold below threshold", window_phi_offset(StreamWord(phi=1279 - PHI_TURN), ring), 1279)
+    check("fold at threshold", window_phi_offset(StreamWord(phi=1280 - PHI_TURN), ring), -160)
+    check("no fold before release 1.3", window_phi_offset(StreamWord(phi=1280 - PHI_TURN), flat), 1280)
+    check("window at phi -5", window(StreamWord(eta=100, phi=-5), ring), (1, -1))
+    check("window at phi -5 before release 1.3", window(StreamWord(eta=100, phi=-5), flat), (1, 21))
+    check("window at phi -33", window(StreamWord(eta=100, phi=-33), ring), (1, -2))
+    check("window past the grid's end", window(StreamWord(eta=100, phi=1024 - PHI_TURN), ring), (1, 15))
+    origin = Config(phi_origin=-720, eta_shift=6, phi_shift=6, ring_window=True)
+    check("window at phi 719, origin -720", window(StreamWord(eta=32, phi=719), origin), (0, -1))
+
+    # Case B: the charged candidate at phi 5 across PHI_ORIGIN
+    for config, expected in ((ring, [127, 0, 10, 100, 64]), (flat, [])):
+        event = ChargedEvent(0, config)
+        event.add(StreamWord(pt=3000, eta=100, phi=5))
+        found = [entry[2] for entry in leading_neighbours(event, StreamWord(eta=100, phi=-5))]
+        check("case B, ring window %s" % config.ring_window, found[0] if found else [], expected)
+
+    # Across ETA_ORIGIN both rules find it
+    for config in (ring, flat):
+        event = ChargedEvent(0, config)
+        event.add(StreamWord(pt=3000, eta=5, phi=100))
+        found = [entry[2] for entry in leading_neighbours(event, StreamWord(eta=-5, phi=100))]
+        check("across ETA_ORIGIN, ring window %s" % config.ring_window, found, [[127, 10, 0, 100, 64]])
+
+    # Every in-cone charged bin lies in the window, for each accepted PHI_SHIFT
+    for ring_window in (True, False):
+        missed = 0
+        for phi_shift in range(1, PHI_SHIFT_LIMIT + 1):
+            radius = 1 << (phi_shift - 1)
+            config = Config(phi_origin=-300, eta_shift=phi_shift, phi_shift=phi_shift, cut=radius * radius,
+                            ring_window=ring_window)
+            for phi in range(-PHI_HALF_TURN, PHI_HALF_TURN):
+                e0, p0 = window(StreamWord(eta=radius, phi=phi), config)
+                for dphi in range(-radius, radius + 1):
+                    location = charged_bin(StreamWord(eta=radius, phi=(phi + dphi + PHI_HALF_TURN) % PHI_TURN
+                                                      - PHI_HALF_TURN), config)
+                    if location is not None and location[1] not in (p0, p0 + 1):
+                        missed += 1
+        check("in-cone bins missed, ring window %s" % ring_window, missed > 0, not ring_window)
+
+    # PHI_SHIFT 7 refused from release 1.3 on
+    for ring_window, accepted in ((True, False), (False, True)):
+        engine = Engine(32, ring_window=ring_window)
+        engine.write(BIN_SHIFT, 0x66)
+        check("BIN_SHIFT 0x70, ring window %s" % ring_window, engine.write(BIN_SHIFT, 0x70), accepted)
+        check("ERR_CONE after 0x70, ring window %s" % ring_window, engine.read(STATUS) & ERR_CONE,
+              0 if accepted else ERR_CONE)
+        check("BIN_SHIFT read back, ring window %s" % ring_window, engine.read(BIN_SHIFT),
+              0x70 if accepted else 0x66)
+    engine = Engine(32, ring_window=True)
+    check("BIN_SHIFT 0x67 accepted", engine.write(BIN_SHIFT, 0x67), True)
+    check("BIN_SHIFT 0xF7 refused", engine.write(BIN_SHIFT, 0xF7), False)
+    check("config carries the rule", engine.config().ring_window, True)
 
     # Cone rule
     check("cone at limit", cone_allowed(5, 6, 256), True)

@@ -15,6 +15,7 @@ SYNTH_NETLIST ?= $(CHECKS_RESULTS)/1_2_yosys.v
 FINAL_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 POWER_NETLIST ?= $(FINAL_NETLIST)
 POWER_SDC ?= $(CHECKS_ROOT)/constraints/func.sdc
+POWER_BENCH ?= $(CHECKS_ROOT)/tb/puw_engine_tb.sv
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 PYTHON_EXE ?= python3
 IR_DIR ?= $(CHECKS_ROOT)/build/signoff/puw_engine/ir
@@ -59,7 +60,7 @@ check-slvt:
 	SLVT_DESIGN=$(SLVT_DESIGN) $(OPENROAD_CHECK) $(CHECKS_ROOT)/scripts/slvt_share.tcl
 
 check-power-ratio:
-	$(CHECKS_ROOT)/scripts/power_ratio.sh $(POWER_NETLIST) $(POWER_SDC) $(CHECKS_OUT)/power
+	POWER_BENCH=$(POWER_BENCH) $(CHECKS_ROOT)/scripts/power_ratio.sh $(POWER_NETLIST) $(POWER_SDC) $(CHECKS_OUT)/power
 
 check-scan:
 	$(CHECKS_ROOT)/scripts/scan_shift.sh $(SCAN_NETLIST) $(CHECKS_OUT)/scan

@@ -7,13 +7,14 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=${1:?usage: power_ratio.sh NETLIST [SDC] [OUT_DIR]}
 sdc=${2:-$root/constraints/func.sdc}
 out_dir=${3:-$root/build/checks/power}
+bench=${POWER_BENCH:-$root/tb/puw_engine_tb.sv}
 
 fail() {
   echo "FAIL power_ratio: $*" >&2
   exit 1
 }
 
-for input in "$netlist" "$sdc" "$root/tb/puw_engine_tb.sv"; do
+for input in "$netlist" "$sdc" "$bench"; do
   [ -r "$input" ] || fail "cannot read $input"
 done
 sdc=$(realpath "$sdc")
@@ -39,7 +40,7 @@ netlist=$out_dir/netlist.v
 # underscore, which most netlist instances do, unless told otherwise.
 verilator --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
   --build-jobs 3 -j 3 --top-module puw_engine_tb -Mdir "$out_dir/obj" -o puw_engine_tb \
-  "$root/tb/puw_engine_tb.sv" "$root/scripts/power_window.sv" "$netlist" \
+  "$bench" "$root/scripts/power_window.sv" "$netlist" \
   "$out_dir/asap7_cells.v" "$root"/sim/*.sv > "$out_dir/build.log" 2>&1 \
   || { grep '%Error' "$out_dir/build.log" | head -20 >&2; fail "Verilator stopped, see $out_dir/build.log"; }
 

@@ -14,19 +14,6 @@ model = ["sim/fakeregfile_64x64.sv"]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/scan_shift.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/mbist.sdc"]
-
 # Scan ports outside scan shift
 # The specification budgets scan_* in scan_shift only. In the other modes the
 # ports still reach flip-flops, so they get 40% of the core period each way.

@@ -1,4 +1,4 @@
-include = ["signoff/puw_engine.limits.toml", "signoff/puw_engine.bumps.toml", "signoff/puw_engine.common.toml"]
+include = ["signoff/puw_engine.limits.toml", "signoff/puw_engine.bumps.toml", "signoff/puw_engine.common.toml", "signoff/puw_engine.modes.toml"]
 design = "design.json"
 patience = 4
 
