@@ -338,6 +338,36 @@ foreach net $leaves {
 }
 set moved 0
 set stranded [dict create]
+
+# Moves a sink to the nearest other leaf of its stage, or marks it stranded
+proc move_to_nearest_leaf {iterm net stage} {
+  global leaves leaf_stage leaf_loads feeds_tree limit moved stranded
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach other $leaves {
+    if {$other eq $net || [dict get $leaf_stage $other] ne $stage || [dict get $feeds_tree $other]} continue
+    if {[dict get $leaf_loads $other] >= $::leaf_cluster + 4} continue
+    lassign [[driver_of $other] getAvgXY] found other_x other_y
+    set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+    if {$other_distance > $limit || [crosses $x $y $other_x $other_y]} continue
+    if {$best eq "" || $other_distance < $best_distance} {
+      set best $other
+      set best_distance $other_distance
+    }
+  }
+  if {$best eq ""} {
+    dict lappend stranded $stage $iterm
+    return
+  }
+  $iterm disconnect
+  $iterm connect $best
+  dict incr leaf_loads $best
+  if {[dict exists $leaf_loads $net]} {
+    dict incr leaf_loads $net -1
+  }
+  incr moved
+}
+
 foreach net $leaves {
   lassign [[driver_of $net] getAvgXY] found driver_x driver_y
   foreach iterm [$net getITerms] {
@@ -345,29 +375,48 @@ foreach net $leaves {
     lassign [$iterm getAvgXY] found x y
     set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
     if {$distance <= $limit && ![crosses $x $y $driver_x $driver_y] && ![dict get $feeds_tree $net]} continue
-    set best ""
-    foreach other $leaves {
-      if {$other eq $net || [dict get $leaf_stage $other] ne [dict get $leaf_stage $net] || [dict get $feeds_tree $other]} continue
-      if {[dict get $leaf_loads $other] >= $::leaf_cluster + 4} continue
-      lassign [[driver_of $other] getAvgXY] found other_x other_y
-      set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
-      if {$other_distance > $limit || [crosses $x $y $other_x $other_y]} continue
-      if {$best eq "" || $other_distance < $best_distance} {
-        set best $other
-        set best_distance $other_distance
-      }
-    }
-    if {$best eq ""} {
-      dict lappend stranded [dict get $leaf_stage $net] $iterm
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $best
-    dict incr leaf_loads $best
-    dict incr leaf_loads $net -1
-    incr moved
+    move_to_nearest_leaf $iterm $net [dict get $leaf_stage $net]
   }
 }
+
+# The builder can also leave a sink on a subtree's own net, beside the
+# buffers that it hung there or, for a gate clone with a sink or two in its
+# region, with no buffer at all. The level rebuild below takes only leaf
+# buffers, so such a sink joins a leaf of its subtree, or a leaf buffer of
+# its own where the subtree has none.
+set single_leaves 0
+foreach subtree $subtrees {
+  lassign $subtree region stage net
+  if {$net in $leaves} continue
+  set strays {}
+  set feeds 0
+  foreach iterm [$net getITerms] {
+    if {[is_sink $iterm] && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend strays $iterm
+    } elseif {[$iterm isInputSignal] && [is_tree_buffer [$iterm getInst]]} {
+      set feeds 1
+    }
+  }
+  if {[llength $strays] == 0} continue
+  if {$feeds} {
+    foreach iterm $strays {
+      move_to_nearest_leaf $iterm $net $stage
+    }
+    continue
+  }
+  set leaf [new_net clknet_leaf_single_$single_leaves]
+  foreach iterm $strays {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  new_buffer BUFx4_ASAP7_75t_L clkbuf_leaf_single_$single_leaves $net $leaf [centre $strays]
+  lappend leaves $leaf
+  dict set leaf_stage $leaf $stage
+  dict set leaf_loads $leaf [llength $strays]
+  dict set feeds_tree $leaf 0
+  incr single_leaves
+}
+note "leaf nets: $single_leaves leaf buffers added on gate clones without one"
 note "leaf nets: $moved sinks moved to a nearer leaf"
 
 # Sinks with no leaf near enough

@@ -81,3 +81,6 @@ ir-sweep-3,2026-12-24,e529403,28,bump offset sweep on release 1.2's final databa
 release-1.2,2026-12-24,e529403,28,signoff run --release of puw_engine_rev2 on the build of clean-8 (SIGNOFF PASS: 30 passed),12.4,0.0,5.8,0,0,10274,release-1.2.rst
 ci-9,2026-12-24,6901b00,28,CI replica: make test on a clean clone with an empty HOME passes in 748 s,,,,,,,
 survey-2,2026-12-24,e529403,28,survey of release 1.2's final database (clean-8): 1181 hold buffers (215 scan; 504 macro; 462 functional; 400 on input-port paths); 679 clock buffers; skew 47.8/40.7/42.9 ps; virus clock network 5.46 mW,,,,,,,release-1.2.rst
+rev3-bench-1,2026-12-24,53c7eb5,28,make bench-rev3: signoff --only lock;design;bench;coverage;mutants on release 1.3's sources (PARTIAL: 5 of 5 passed; mutants 28/30 and 19/20; lines and branches 100%),,,,,,,
+rev3-probe-1,2026-12-24,53c7eb5,28,release 1.3's bench on release 1.2's RTL (Verilator): access_reset 32 faults with both resets; edges fails on a weight word,,,,,,,
+rev3-probe-2,2026-12-24,53c7eb5,28,release 1.3's bench on release 1.3's RTL with the wait after a core reset cut to one cycle: access_reset 16 faults,,,,,,,

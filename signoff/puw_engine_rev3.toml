@@ -40,3 +40,13 @@ reason = "no input leads to an unused state code of the access sequence"
 [frozen]
 start = "build/rev2/flow/results/asap7/puw_engine/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
+
+# In scan shift the reset synchronizers are bypassed (test_mode high) and
+# scan_en is free, so rst_n reaches the flip-flops' functional inputs
+# directly through the synchronous reset logic. The tester moves rst_n only
+# with the clocks stopped, between shift and capture.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["scan_shift"]
+reason = "with test_mode high rst_n bypasses its synchronizer, and the tester changes it only while the clocks are stopped between shift and capture"
