@@ -172,7 +172,7 @@ interface                     setup, SS    hold, SS    hold, FF
 ``scan_out``                  275.9        131.1       59.5
 ============================  ===========  ==========  ==========
 
-Hold is tightest at FF on the register-port inputs (9.4 ps on ``reg_rst_n``, 10.1 ps on the others), then on ``scan_in`` (15.7 ps) and the core inputs (16.2 ps on ``ch_*``, 19.7 ps on ``nu_*`` and 26.8 ps on ``wt_ready``). A die path that reaches an input earlier than the mean clock arrival at the block's registers by more than these margins fails hold, so the die must not skew its ``clk`` late at a copy against the sources of its inputs. ``scan_in`` is timed here at the core period with ``scan_en`` low. In scan shift it has 4 ns.
+Hold is tightest at FF on the register-port inputs (9.4 ps on ``reg_rst_n``, 10.1 ps on the others), then on ``scan_in`` (15.7 ps) and the core inputs (16.2 ps on ``ch_*``, 19.7 ps on ``nu_*`` and 26.8 ps on ``wt_ready``). A die path that reaches an input earlier than the mean clock arrival at the block's registers by more than these margins fails hold, so the die must not skew its ``clk`` late at a copy against the sources of its inputs. ``scan_in`` is timed here at the core period with ``scan_en`` low. In scan shift it has 4 ns. In scan shift, release 1.3 times ``scan_en`` against ``clk`` with its 4 ns budget and bounds its paths to the ``reg_clk`` chain by one shift period: 2,705 ps of setup at SS (to ``output_layer/product[1][3]``; 3,196 ps to the ``reg_clk`` flip-flops) and 10.5 ps of hold at FF (to ``u_intake/word_eta[0]``), by an OpenSTA session on release 1.3's final database with its scan-shift constraints and extraction (run scan-en-1). Releases 1.0 to 1.2 hold ``scan_en`` by case analysis in every mode, so it is not timed there.
 
 Resets
 ------

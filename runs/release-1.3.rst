@@ -1,0 +1,132 @@
+Release 1.3: puw_engine_rev3
+============================
+
+Release 1.3 is the level ``puw_engine_rev3``: release 1.1's function with
+three mends, laid out by release 1.2's flow in the same outline and pins.
+A neutral just below ``PHI_ORIGIN`` now reads phi bin 0 and ``PHI_SHIFT`` 7
+is refused, a register request that a register reset withdraws while the
+core reset is asserted is no longer executed, and ``scan_en`` is timed in
+scan shift. The mends are patches in ``rev3/`` on top of release 1.1's.
+
+What ran
+--------
+
+Run rev3-1, on a 15-core machine with 48 GB and 12 threads for every flow
+stage, in this repository's build folder, which was empty at the start of
+the session:
+
+- 19:36 UTC: ``make rev2`` (release 1.2, whose final database the frozen
+  check of release 1.3 reads), at commit 21e7b05.
+- 20:38: ``make rev3-grt`` on release 1.3's sources. The tree stage stopped
+  twice on one BIST flip-flop that the tree builder had left alone on the
+  array region's clone of the BIST clock gate, which the level rebuild of
+  ``flow/rev2_cts.tcl`` cannot take; with the script's fix (commit a7ab0cd)
+  the stage ran at 21:23.
+- 22:10: ``make rev3`` once release 1.2's detailed route had ended, so that
+  one detailed route ran at a time.
+- 23:38: the whole run and our checks. The whole run found two load pins
+  over Liberty's slew limit and, with release 1.3's first scan-shift
+  constraints, two false paths that sign-off matched to no path and
+  crossings through ``scan_en`` that they left unbounded. The constraints
+  were mended (a ``set_max_delay`` of one shift period from ``scan_en`` to
+  ``reg_clk`` in place of the false paths and the second reference; the
+  layout does not read them), and the whole run was made again on the same
+  database with the slew row in ``signoff/pending``:
+  ``signoff run signoff/puw_engine_rev3.toml -j 10 --record`` (1,660 s).
+- Our own checks (``make checks-rev3``) ran beside the first whole run, and
+  the IR map check on the second run's node voltages.
+- Beside them, release 1.3's views (``make views`` with its database and
+  constraints, run views-4) and ``make model-compare`` on them, which
+  passed. The views' scan-shift SDC is the first form of the constraints.
+
+Stage times (seconds): synthesis 425, floorplan 216, placement 582,
+legalization 417, tree 1,636 (the third start), global route 857, detailed
+route 4,224, ECO 458, leakage recovery 250, finish 660 (2 h 42 min). The
+detailed route ran beside sign-off probes and took 4,224 s against release
+1.2's 1,849 s in run clean-8; release 1.2's own route in this session, beside
+release 1.3's tree, took 4,528 s.
+
+Verdict
+-------
+
+.. code-block:: text
+
+   SIGNOFF OPEN puw_engine_rev3 (not signed off): 28 passed; open: electrical; not applicable: antenna, rebuilt, levels, faults, record
+   OPEN  electrical   10 of 19 items passed
+         fail slew/func/SS: 2 pins over; worst u_bank_7/_288_/A2 0.3483 ns (at most 0.32), u_bank_6/_288_/A2 0.3479 ns (at most 0.32)
+
+The same two pins are over at TT (333 ps) and FF (326 ps) and in every
+mode. They are loads of one net, net11370, which runs from one BUFx5
+driver to five bank wrappers across the bank rows. The flow's ECO stage had
+already moved the driver to SLVT (its log: 2 pins over Liberty's 320 ps
+after the flavour swaps), and the slew at the driver is 99 ps, so the wire
+sets it. The mend is a repeater near the far banks with an incremental route
+on the routed database, which has not run, so release 1.3 is not signed off
+and no release run was made.
+
+=============================  =========================  =========================
+figure                         release 1.2 (clean-8)      release 1.3 (rev3-1)
+=============================  =========================  =========================
+setup, SS                      +12.4 ps                   +14.1 ps
+hold, FF                       +5.8 ps                    +4.2 ps
+clock slew, TT                 42.3 ps                    44.3 ps
+sign-off skew                  29.0 ps                    54.7 ps
+skew, own check, SS/TT/FF      47.8 / 40.7 / 42.9 ps      72.8 / 65.2 / 65.0 ps
+port skew                      11.5 ps                    36.8 ps
+mean clock arrival, SS         391 ps                     383 ps
+IR drop VDD, VSS               2.31%, 1.22%               2.30%, 1.28% (our map)
+power, TT (sign-off)           118.95 mW                  118.73 mW
+clock power (sign-off)         6.68 mW                    6.58 mW
+cell area                      10,274.5 um2               10,282.7 um2
+placed cells                   78,516                     78,676
+SLVT share                     3.08%                      2.62%
+virus to workload              1.745                      1.729
+scan                           16 chains, longest 529     16 chains, longest 529
+frozen                         against release 1.1: pass  against release 1.2: pass
+=============================  =========================  =========================
+
+Release 1.3's virus is not release 1.2's: ``PHI_SHIFT`` 7 is refused, so it
+runs on 64-LSB bins with a cut of 1024, and its power and ratio are not a
+like-for-like comparison. The skew is inside the 80 ps limit but over the
+plan's 50 ps, which release 1.2 met with the same tree script; the cause in
+release 1.3's tree has not been looked into (``signoff/pending``).
+
+The tree stage
+--------------
+
+The tree builder left one BIST flip-flop alone on the array region's clone
+of the BIST clock gate, with no buffer, and the level rebuild of the tree
+script, which takes only leaf buffers, stopped on it
+(``levels: sink u_bist/fail_mask[9] hangs on clknet_gate_2431_array above
+the leaves``). The first fix moved such a sink to a leaf of its subtree,
+which this clone did not have, and the stage stopped again in the same
+place. The second gives a subtree net that holds sinks and no buffer a leaf
+buffer of its own (``TREE: leaf nets: 1 leaf buffers added on gate clones
+without one``). Release 1.2's netlist has no such sink, since its level
+rebuild would have stopped on it, so the change does not act on release
+1.2's tree. Release 1.2's database in this session's build was made before
+the change, and its stamp now asks for its tree again.
+
+scan_en
+-------
+
+With release 1.3's constraints an OpenSTA session on its final database and
+extraction (run scan-en-1) gives ``scan_en`` 2,705 ps of setup at SS to the
+core-domain flip-flops, 3,196 ps to the ``reg_clk`` flip-flops under the
+shift-period bound, and 10.5 ps of hold at FF (20.0 ps at SS). Sign-off's
+slack, exceptions and constrained checks pass with them.
+
+What was not run, and what is missed
+------------------------------------
+
+- The slew mend on the routed database, and therefore release 1.3's
+  sign-off and release run.
+- The plan's 50 ps skew at release 1.3.
+- Hold from ``scan_en`` to the ``reg_clk`` flip-flops is not timed in scan
+  shift, since the crossing between the two clocks has no hold check. A
+  probe that also referenced ``scan_en`` to ``reg_clk`` gave 186 ps of hold
+  there at FF on release 1.2's database (run sdc-probe-1's database, by
+  OpenSTA).
+- Releases 1.0 and 1.1 were not built or signed off in this session, and
+  ``make signoff`` of all four levels has not run.
+- Release 1.3's views were compared with the block but not read into a die.

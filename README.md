@@ -1,41 +1,41 @@
 # Bhiwandi-PUW
 
-Bhiwandi-PUW is a neural pileup-weighting engine for a Level-1 trigger correlator. For every neutral particle candidate it gathers the charged candidates in a cone around it, keeps the eight leading ones by pT, runs an INT8 dense network (40 inputs, 16 and 8 hidden units, one output) on their features and returns an 8-bit weight. One engine serves one detector region and keeps up with an event every 150 cycles of its 1.002 GHz clock. This repository takes the block `puw_engine` from SystemVerilog RTL to a routed layout in ASAP7 with OpenROAD-flow-scripts, with ten SRAM macros, and signs it off. Release 1.0 is the frozen design; release 1.1 is its first functional ECO, `puw_engine_eco1`, made on release 1.0's routed database; release 1.2, `puw_engine_rev2`, is a new layout of release 1.1's function with a designed clock tree, in the same outline and pins.
+Bhiwandi-PUW is a neural pileup-weighting engine for a Level-1 trigger correlator. For every neutral particle candidate it gathers the charged candidates in a cone around it, keeps the eight leading ones by pT, runs an INT8 dense network (40 inputs, 16 and 8 hidden units, one output) on their features and returns an 8-bit weight. One engine serves one detector region and keeps up with an event every 150 cycles of its 1.002 GHz clock. This repository takes the block `puw_engine` from SystemVerilog RTL to a routed layout in ASAP7 with OpenROAD-flow-scripts, with ten SRAM macros, and signs it off. Release 1.0 is the frozen design; release 1.1 is its first functional ECO, `puw_engine_eco1`, made on release 1.0's routed database; release 1.2, `puw_engine_rev2`, is a new layout of release 1.1's function with a designed clock tree, in the same outline and pins; release 1.3, `puw_engine_rev3`, is release 1.2's layout flow on release 1.1's function with three mends (the phi window follows the ring at `PHI_ORIGIN`, a register request withdrawn while both resets meet is not executed, and `scan_en` is timed in scan shift).
 
 ![puw_engine, release 1.1: standard cells coloured by unit, the ten SRAM macros outlined with their row cut, the hatched keep-out north of the middle](runs/release-1.1-units.png)
 
 *Release 1.1 (run clean-7): the eight charged banks in two rows and the queue at the west edge, the weight memory in the east, the frontend (orange) in the west half, the network (blue) around the weight memory, the register file (green) south and west of it. Drawn from the final database by `scripts/unit_picture.py`; the routed picture of each release is in its run record.*
 
-**Status.** SIGNOFF PASS for both levels in run clean-7, `make signoff` of commit 08fd879 (release 1.0's stages built from 1a6a460, whose stage inputs are the same) in a build folder started empty on this 15-core machine (12 threads): release 1.0 (`puw_engine`, 28 passed) and release 1.1 (`puw_engine_eco1`, 29 passed, frozen included), with the views and our own checks passing for both. Release 1.1 is made: `signoff run signoff/puw_engine_eco1.toml --release` on that build ended SIGNOFF PASS, 30 passed (`runs/release-1.1.rst`). Release 1.0 stays as made (`runs/release-1.0.rst`). Both were rebuilt from an empty build folder on a new 15-core machine in run rebuild-1 (`make eco1` of commit 7167918), whose final databases give the skew and power-ratio figures of run clean-7 again (`runs/release-1.1-survey.rst`); sign-off was not run again on that build. Release 1.2 (`puw_engine_rev2`), a new layout of release 1.1's function with a designed clock tree, is signed off: in run clean-8 (a build folder started empty with `make eco1` and `make rev2-grt`, then `make signoff` of commit e529403, whose stage inputs are those of commit 121fa4b) releases 1.0 and 1.1 passed again with their figures of run clean-7, and release 1.2's whole run, which the kernel had stopped for want of memory inside `make signoff`, was made again alone on the same build: SIGNOFF PASS, 29 passed, frozen against release 1.1 included; our checks passed on it once a model of the ICGx2 clock gate was added (`runs/release-1.2.rst`). Release 1.2 is made: `signoff run signoff/puw_engine_rev2.toml --release` on that build ended SIGNOFF PASS, 30 passed, and it is a drop-in replacement for release 1.1 in the same outline and pins, with the longer clock insertion that the integration notes give.
+**Status.** SIGNOFF PASS for both levels in run clean-7, `make signoff` of commit 08fd879 (release 1.0's stages built from 1a6a460, whose stage inputs are the same) in a build folder started empty on this 15-core machine (12 threads): release 1.0 (`puw_engine`, 28 passed) and release 1.1 (`puw_engine_eco1`, 29 passed, frozen included), with the views and our own checks passing for both. Release 1.1 is made: `signoff run signoff/puw_engine_eco1.toml --release` on that build ended SIGNOFF PASS, 30 passed (`runs/release-1.1.rst`). Release 1.0 stays as made (`runs/release-1.0.rst`). Both were rebuilt from an empty build folder on a new 15-core machine in run rebuild-1 (`make eco1` of commit 7167918), whose final databases give the skew and power-ratio figures of run clean-7 again (`runs/release-1.1-survey.rst`); sign-off was not run again on that build. Release 1.2 (`puw_engine_rev2`), a new layout of release 1.1's function with a designed clock tree, is signed off: in run clean-8 (a build folder started empty with `make eco1` and `make rev2-grt`, then `make signoff` of commit e529403, whose stage inputs are those of commit 121fa4b) releases 1.0 and 1.1 passed again with their figures of run clean-7, and release 1.2's whole run, which the kernel had stopped for want of memory inside `make signoff`, was made again alone on the same build: SIGNOFF PASS, 29 passed, frozen against release 1.1 included; our checks passed on it once a model of the ICGx2 clock gate was added (`runs/release-1.2.rst`). Release 1.2 is made: `signoff run signoff/puw_engine_rev2.toml --release` on that build ended SIGNOFF PASS, 30 passed, and it is a drop-in replacement for release 1.1 in the same outline and pins, with the longer clock insertion that the integration notes give. Release 1.3 (`puw_engine_rev3`) is laid out and its whole run ends SIGNOFF OPEN, 28 passed (run rev3-1): every check passes but electrical, where two load pins of one net are at 348 ps against Liberty's 320 ps slew, so it is not signed off and not released (`runs/release-1.3.rst`, `signoff/pending`).
 
 ## Targets and results
 
-Figures name the run that made them. Runs are recorded in `runs/` (table `runs/runs.csv`). Run clean-7 is `make signoff` in this repository's build folder started empty on a 15-core machine: release 1.0's stages from commit 1a6a460, whose stage inputs are those of release 1.0, and the ECO level from commit 08fd879. Run clean-8 is the same for all three levels, begun with `make eco1` and `make rev2-grt` and finished by `make signoff` of commit e529403 (`runs/release-1.2.rst`). Timing and power figures rest on the SRAMs' typical-only views and are estimates.
+Figures name the run that made them. Runs are recorded in `runs/` (table `runs/runs.csv`). Run clean-7 is `make signoff` in this repository's build folder started empty on a 15-core machine: release 1.0's stages from commit 1a6a460, whose stage inputs are those of release 1.0, and the ECO level from commit 08fd879. Run clean-8 is the same for all three levels, begun with `make eco1` and `make rev2-grt` and finished by `make signoff` of commit e529403 (`runs/release-1.2.rst`). Run rev3-1 is release 1.2's and release 1.3's flows from a build folder started empty in this session (`make rev2`, then `make rev3`, one detailed route at a time), with release 1.3's whole sign-off run on that build (`runs/release-1.3.rst`). Timing and power figures rest on the SRAMs' typical-only views and are estimates.
 
-| target | limit | release 1.0 (clean-7) | release 1.1, `puw_engine_eco1` (clean-7) | release 1.2, `puw_engine_rev2` (clean-8) |
-|---|---|---|---|---|
-| whole sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed; release run 30 passed | SIGNOFF PASS, 29 passed, frozen against release 1.1 included (run clean-8, made again alone); release run 30 passed |
-| routed timing, every mode and corner | >= 0 | setup +5.9 ps at SS, hold +3.1 ps at FF | setup +5.7 ps at SS, hold +3.8 ps at FF | setup +12.4 ps at SS, hold +5.8 ps at FF |
-| static IR drop at virus power, worst bump offset | <= 2.4% per rail | VDD 2.30% (16.1 mV) | VDD 2.30% (16.1 mV), VSS 1.19% | VDD 2.31% (16.2 mV), VSS 1.22% (8.5 mV, our map) at sign-off's bump offset, which the new sweep found to be release 1.2's worst (our study there: VDD 2.37%, VSS 1.33%) |
-| clock slew at TT | <= 60 ps | 45.7 ps | 45.7 ps | 42.3 ps, with no leaf split |
-| core-domain clock skew, macro pins included, own check | <= 80 ps (plan 50 ps) | SS 73.4, TT 63.8, FF 59.4 ps; sign-off 60.9 ps | SS 73.6, TT 64.0, FF 59.5 ps; sign-off 61.2 ps | SS 47.8, TT 40.7, FF 42.9 ps; sign-off 29.0 ps |
-| port skew at port registers | sign-off limit | 35.6 ps | 35.7 ps | 11.5 ps |
-| detailed routing, antennas, LVS, DRC | no violation | pass | pass (0 router violations, 0 antenna violations) | pass (0 router violations) |
-| frozen layout against release 1.0 | ports, pins, pin order, outline, placement, clock tree | not applicable | pass, 7 of 7 items | against release 1.1: ports, pins, pin order, outline; pass, 4 of 4 items |
-| ECO size | goals set before the ECO's first run | not applicable | 91 cells added (goal 127), 33 removed (33), 0 moved (0), 1 resized, 273 nets rerouted (3,719) | not applicable (a new layout) |
-| virus power | estimate | 119.2 mW at TT, 96.8 mW in the macros | 119.2 mW at TT, 96.8 mW in the macros | 119.0 mW at TT (118.95, goal 119.179), 96.8 mW in the macros |
-| virus to workload cell power | >= 1.2 | 1.768 | 1.767 | 1.745 |
-| latency, neutral to weight | <= 68 cycles | 54 | 54 | 54 |
-| mean cycles per event | <= 150 | 145 | 145 | 145 |
-| bench, coverage, mutants | pass | pass: 10 runs; lines 100%, branches 99.7%, control mutants 19 of 20 | pass: 12 runs; lines 100%, branches 99.7%, control mutants 19 of 20 | pass: release 1.1's bench; lines 100%, branches 99.7%, control mutants 19 of 20 |
-| core reset with a register access in flight | each access executed at most once | fails: sweep runs on the release 1.0 RTL (run eco1-bench-released) | pass: `access_reset` and `bist_reset` (run eco1-bench) | pass (release 1.1's function and bench) |
-| netlist against the RTL and synthesis, gate-level bench, crossings | pass | pass | pass; equiv against the resynthesized patched RTL | pass; equiv against the patched RTL's synthesis |
-| SLVT share of cells | <= 35% | 27.10% | 27.10% | 3.08% (after the leakage recovery) |
-| scan shift through every chain | 16 chains, none changing clock | SCAN PASS, 16 chains | SCAN PASS, 16 chains, the longest 536 flops | SCAN PASS, 16 chains, the longest 529 flops |
-| four-state reset check | no unknown control output | pass | pass on the patched RTL | pass on the patched RTL |
-| outline | 3:2, 52% starting utilization | 205.362 x 136.890 um, 55.3% after routing | same outline, 55.4% after the ECO | same outline, 54.8% after routing |
-| flow from an empty build folder | under 4.5 h | 2 h 01 min to the final database on 12 threads | ECO 2,556 s more (patch, route, timing, finish) after a 205 s resynthesis | 86 min to the final database on 12 threads (its own synthesis; stages of run clean-8) |
-| CI (`make test` on a clean clone, empty HOME) | about 20 minutes | pass in 849 s (CI replica of commit db4aeec, which adds release 1.2's lock and design checks) | pass in 849 s (CI replica of commit db4aeec) | pass in 748 s (CI replica of commit 6901b00) |
+| target | limit | release 1.0 (clean-7) | release 1.1, `puw_engine_eco1` (clean-7) | release 1.2, `puw_engine_rev2` (clean-8) | release 1.3, `puw_engine_rev3` (rev3-1) |
+|---|---|---|---|---|---|
+| whole sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed; release run 30 passed | SIGNOFF PASS, 29 passed, frozen against release 1.1 included (run clean-8, made again alone); release run 30 passed | SIGNOFF OPEN, 28 passed, open: electrical (two load pins of one net at 348 ps against 320 ps slew, `signoff/pending`); frozen against release 1.2 passes; not released |
+| routed timing, every mode and corner | >= 0 | setup +5.9 ps at SS, hold +3.1 ps at FF | setup +5.7 ps at SS, hold +3.8 ps at FF | setup +12.4 ps at SS, hold +5.8 ps at FF | setup +14.1 ps at SS, hold +4.2 ps at FF |
+| static IR drop at virus power, worst bump offset | <= 2.4% per rail | VDD 2.30% (16.1 mV) | VDD 2.30% (16.1 mV), VSS 1.19% | VDD 2.31% (16.2 mV), VSS 1.22% (8.5 mV, our map) at sign-off's bump offset, which the new sweep found to be release 1.2's worst (our study there: VDD 2.37%, VSS 1.33%) | VDD 2.30% (16.1 mV), VSS 1.28% (8.9 mV, our map) at sign-off's bump offset; no sweep |
+| clock slew at TT | <= 60 ps | 45.7 ps | 45.7 ps | 42.3 ps, with no leaf split | 44.3 ps, with no leaf split |
+| core-domain clock skew, macro pins included, own check | <= 80 ps (plan 50 ps) | SS 73.4, TT 63.8, FF 59.4 ps; sign-off 60.9 ps | SS 73.6, TT 64.0, FF 59.5 ps; sign-off 61.2 ps | SS 47.8, TT 40.7, FF 42.9 ps; sign-off 29.0 ps | SS 72.8, TT 65.2, FF 65.0 ps; sign-off 54.7 ps (plan's 50 ps missed, `signoff/pending`) |
+| port skew at port registers | sign-off limit | 35.6 ps | 35.7 ps | 11.5 ps | 36.8 ps |
+| detailed routing, antennas, LVS, DRC | no violation | pass | pass (0 router violations, 0 antenna violations) | pass (0 router violations) | pass (0 router violations, DRC and LVS pass) |
+| frozen layout against release 1.0 | ports, pins, pin order, outline, placement, clock tree | not applicable | pass, 7 of 7 items | against release 1.1: ports, pins, pin order, outline; pass, 4 of 4 items | against release 1.2: ports, pins, pin order, outline; pass, 4 of 4 items |
+| ECO size | goals set before the ECO's first run | not applicable | 91 cells added (goal 127), 33 removed (33), 0 moved (0), 1 resized, 273 nets rerouted (3,719) | not applicable (a new layout) | not applicable (a new layout) |
+| virus power | estimate | 119.2 mW at TT, 96.8 mW in the macros | 119.2 mW at TT, 96.8 mW in the macros | 119.0 mW at TT (118.95, goal 119.179), 96.8 mW in the macros | 118.7 mW at TT (goal 119.179), 96.8 mW in the macros; its virus runs on 64-LSB bins, since `PHI_SHIFT` 7 is refused |
+| virus to workload cell power | >= 1.2 | 1.768 | 1.767 | 1.745 | 1.729 |
+| latency, neutral to weight | <= 68 cycles | 54 | 54 | 54 | 54 |
+| mean cycles per event | <= 150 | 145 | 145 | 145 | 145 |
+| bench, coverage, mutants | pass | pass: 10 runs; lines 100%, branches 99.7%, control mutants 19 of 20 | pass: 12 runs; lines 100%, branches 99.7%, control mutants 19 of 20 | pass: release 1.1's bench; lines 100%, branches 99.7%, control mutants 19 of 20 | pass: release 1.3's bench, 12 runs; lines 100%, branches 100%, control mutants 19 of 20 |
+| core reset with a register access in flight | each access executed at most once | fails: sweep runs on the release 1.0 RTL (run eco1-bench-released) | pass: `access_reset` and `bist_reset` (run eco1-bench) | pass (release 1.1's function and bench) | pass, with trials in which both resets meet an access (`access_reset`; 32 faults on release 1.2's RTL, run rev3-probe-1) |
+| netlist against the RTL and synthesis, gate-level bench, crossings | pass | pass | pass; equiv against the resynthesized patched RTL | pass; equiv against the patched RTL's synthesis | pass; equiv against the patched RTL's synthesis |
+| SLVT share of cells | <= 35% | 27.10% | 27.10% | 3.08% (after the leakage recovery) | 2.62% |
+| scan shift through every chain | 16 chains, none changing clock | SCAN PASS, 16 chains | SCAN PASS, 16 chains, the longest 536 flops | SCAN PASS, 16 chains, the longest 529 flops | SCAN PASS, 16 chains, the longest 529 flops |
+| four-state reset check | no unknown control output | pass | pass on the patched RTL | pass on the patched RTL | pass on the patched RTL |
+| outline | 3:2, 52% starting utilization | 205.362 x 136.890 um, 55.3% after routing | same outline, 55.4% after the ECO | same outline, 54.8% after routing | same outline, 54.8% after routing |
+| flow from an empty build folder | under 4.5 h | 2 h 01 min to the final database on 12 threads | ECO 2,556 s more (patch, route, timing, finish) after a 205 s resynthesis | 86 min to the final database on 12 threads (its own synthesis; stages of run clean-8) | 2 h 42 min on 12 threads, beside release 1.2's flow and sign-off probes (detailed route 4,224 s) |
+| CI (`make test` on a clean clone, empty HOME) | about 20 minutes | pass in 849 s (CI replica of commit db4aeec, which adds release 1.2's lock and design checks) | pass in 849 s (CI replica of commit db4aeec) | pass in 748 s (CI replica of commit 6901b00) | CI_REV3 |
 
 ## Release 1.1
 
@@ -72,8 +72,28 @@ The power goal is met by the hold buffers saved and by the leakage recovery afte
 
 `make rev2` builds release 1.2 alone in `build/rev2` (stages as release 1.0's, the tree by `flow/rev2_cts.tcl`, no leaf split, the pins of release 1.1 from `flow/rev2_pins.tcl`, the leakage recovery after the ECO), and `make signoff-rev2` signs it off with our checks. `make test` runs sign-off's lock and design checks of the level.
 
+## Release 1.3
+
+Release 1.3 is the level `puw_engine_rev3`: release 1.1's function with three mends, laid out by release 1.2's flow in the same outline and pins and held to release 1.2's locked limits, power and area goals included.
+
+- **Phi window.** Releases 1.0 to 1.2 form a neutral's phi window from its offset folded into 0 to 1439 with no wrap, so a neutral within a cone radius below `PHI_ORIGIN` gets no neighbours from across it, and with `PHI_SHIFT` 7 (16 bins of 128 LSB, longer than the ring) neither does a neutral at the far end of the grid. Release 1.3 queues a neutral's offset of 1280 or more as offset - 1440, so its window holds phi bin 0, and refuses a `BIN_SHIFT` write with `PHI_SHIFT` 7 as the cone rule refuses a cut (`ERR_CONE`). The plan's Window section gives the rule and why 1280 serves every accepted shift; the model's self-test sweeps every neutral phi at `PHI_SHIFT` 1 to 6.
+- **Both resets meeting an access.** The register file's request synchronizer samples through a core reset, so in releases 1.0 to 1.2 a request that a register reset has withdrawn can still be executed when the core reset ends in the first two core cycles after the register reset takes effect (a `COMMIT` refused with `ERR_UNSTAGED`). Release 1.3 acts on the synchronized request and flush only from the third core cycle after a core reset.
+- **scan_en in scan shift.** Every mode held `scan_en` by case analysis, so nothing judged its 4 ns budget. Release 1.3's scan shift mode leaves it free: it is timed against `clk` with its budget, and its paths to the `reg_clk` chain are bounded by one shift period.
+
+The changes are patches in `rev3/`, applied after `eco/` by `make rev3-sources` to copies of `rtl/`, `tb/`, `constraints/` and `design.json`. Release 1.3's bench reads `tests/cases/rev3`, whose `edges` run holds the window cases, and its `access_reset` run adds trials in which both resets meet a `COMMIT`, a `FETCH`, a `CONE` write and a read (Bhiwandi-PUW verification, section Release 1.3). The older releases' behaviour is in the integration notes' errata.
+
+![puw_engine, release 1.3: standard cells coloured by unit, the four clock regions outlined in blue, the trunk and region nets of the clock tree drawn in black](runs/release-1.3-units.png)
+
+*Release 1.3 (run rev3-1): release 1.2's floorplan, regions and trunk on release 1.3's netlist. Drawn from the final database by `scripts/unit_picture.py --clock`.*
+
+Release 1.3's whole run (run rev3-1) ends SIGNOFF OPEN, 28 passed, with the frozen check against release 1.2 passing. Electrical is open: net11370, from one BUFx5 driver that the flow's ECO stage had already moved to SLVT to five bank wrappers across the bank rows, reaches 348 ps of slew at two of its loads at SS against Liberty's 320 ps, set by its wire (99 ps at the driver). A repeater with an incremental route on the routed database would mend it and has not run. The skew, 72.8 ps at SS by our check, is within the 80 ps limit but not the plan's 50 ps that release 1.2 met.
+
+`make rev3` builds release 1.3 in `build/rev3` and `make signoff-rev3` signs it off with our checks, with the frozen check against release 1.2's layout.
+
 ## What is closed
 
+- **Release 1.3's function and constraints:** the phi window follows the ring at `PHI_ORIGIN` and `PHI_SHIFT` 7 is refused; a request withdrawn while both resets meet is not executed; `scan_en` is timed in scan shift (2,705 ps of setup at SS, 10.5 ps of hold at FF, run scan-en-1). Release 1.3's bench passes on its RTL and fails on release 1.2's (runs rev3-bench-1, rev3-probe-1); its layout passes every sign-off check but electrical (run rev3-1).
+- **Interface:** twelve points that a reader had to guess are now stated.
 - **Release 1.2 signed off:** skew 47.8 ps at SS within the plan's 50 ps, hold buffers 2,947 to 1,181, virus power 118.95 mW and cell area 10,274 um2 under release 1.1's, clock slew 42.3 ps with no leaf split (run clean-8, `runs/release-1.2.rst`).
 - **Leakage recovery keeps slew:** the LVT swaps after the ECO no longer take a pin over 280 ps (sign-off's electrical check passes, 19 of 19).
 - **Model comparison:** the tables of the integration notes come from release 1.2's views (run views-3).
@@ -84,6 +104,8 @@ The power goal is met by the hold buffers saved and by the leakage recovery afte
 
 ## What is open
 
+- **Release 1.3 not signed off:** two load pins of net11370 over Liberty's 320 ps slew (348 ps at SS) need a repeater on the routed database; its skew is 72.8 ps at SS against the plan's 50 ps (`signoff/pending`, `runs/release-1.3.rst`). Releases 1.0 to 1.2 keep the window, reset and `scan_en` faults that release 1.3 mends (integration notes, errata).
+- **Not run in this session:** releases 1.0 and 1.1 were not rebuilt, and `make signoff` of all four levels, in its new form, has not run.
 - **Release 1.2's own targets missed:** functional hold buffers 462 against 277, most of them on input-port paths that the port budgets set; 11 leaf nets over 25 um (widest 28.9 um); the clock network spends 5.46 mW of virus power against release 1.1's 4.86 mW; `make signoff` of all three levels within 5 hours as one run (`signoff/pending`).
 - **Release 1.2's clock insertion** is about 75 ps longer than release 1.0's and 1.1's at SS (391 ps mean arrival), which the die's tree must follow (integration notes, Clocks).
 - **Skew target at releases 1.0 and 1.1.** The plan's 50 ps is missed there (73.6 ps at SS on release 1.1) and met by release 1.2; see `signoff/pending`.
@@ -104,8 +126,9 @@ The tools come from the machine: OpenROAD-flow-scripts with OpenROAD, Yosys (wit
 | `make rev2`, `make rev2-cts`, `make signoff-rev2` | release 1.2: its own stages from the patched RTL in `build/rev2`, through the finished layout or through the tree; `signoff-rev2` builds it and signs it off alone with our checks |
 | `make survey`, `make survey-power`, `make survey-hold-starts` | hold buffers by cause, clock buffers, wire and leaves, sink arrivals at SS, TT and FF, and power by group on a finished database (release 1.1's by default); where each functional hold buffer's worst hold path starts |
 | `make bench-eco1` | sign-off's lock, design, bench, coverage and mutants on the ECO level's patched copies |
+| `make rev3`, `make rev3-grt`, `make bench-rev3`, `make signoff-rev3` | release 1.3: its stages in `build/rev3` (through the finished layout or global route), sign-off's source checks on its patched copies, and its whole sign-off with our checks |
 | `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of release 1.2 in `build/views` (`VIEWS_DB=build/eco1/flow/results/asap7/puw_engine/base` for release 1.1) |
-| `make signoff` | all three levels from a clean checkout (release 1.2's stages to global route beside release 1.0's flow and its ECO, then release 1.2's route and finish, one detailed route at a time), then the three levels' whole sign-off runs with `--record`, release 1.2's views and our own checks on each level |
+| `make signoff` | all four levels from a clean checkout (the stages to global route of releases 1.2 and 1.3 beside release 1.0's flow and its ECO, then the routes and finish of releases 1.2 and 1.3, one detailed route at a time), then the four levels' whole sign-off runs with `--record`, at most two at once, the views and our own checks on each level |
 | `make cases` | regenerates the bench's command files from the reference model |
 | `make virus` | the power-virus bench run on a netlist, written as SAIF activity for the die's own power and IR runs |
 | `make ir-sweep`, `make ir-bumps` | our own IR study over one period of the bump array in x and y, and the bump file at its worst offset |
@@ -120,6 +143,7 @@ The tools come from the machine: OpenROAD-flow-scripts with OpenROAD, Yosys (wit
 |---|---|
 | `rtl/` | the RTL of release 1.0, one module per file, as locked |
 | `eco/` | release 1.1's changes as patches to copies of `rtl/`, `tb/` and `design.json` |
+| `rev3/` | release 1.3's changes as patches applied after `eco/`, to copies of `rtl/`, `tb/`, `constraints/` and `design.json` |
 | `sim/` | behavioural models of the three SRAM macros and the clock-gate cell |
 | `tb/` | the top-level testbench |
 | `model/` | the reference model and the generator of `tests/cases/` |
