@@ -88,3 +88,4 @@ sdc-probe-1,2026-12-24,53c7eb5,28,signoff --only timing;crossings with release 1
 scan-en-1,2026-12-24,a7ab0cd,28,OpenSTA on release 1.3's final database (rev3-1) with its scan_shift constraints: scan_en setup 2705 ps at SS; hold 10.5 ps at FF (20.0 at SS),,,,,,,
 rev3-1,2026-12-24,a7ab0cd,28,release 1.3's flow from an empty build folder (make rev3 after make rev2; flow inputs of a7ab0cd) and its whole run on the constraints of the next commit: signoff --record (SIGNOFF OPEN: 28 passed; open: electrical: 2 load pins of net11370 at 348 ps slew against 320 ps),14.1,0.0,4.2,0,0,10283,release-1.3.rst
 views-4,2026-12-24,a7ab0cd,28,views of release 1.3 (make views with its database and constraints) and make model-compare on them (exit 0),,,,,,,release-1.3.rst
+ci-10,2026-12-25,cd5488b,28,CI replica: make test on a clean clone with an empty HOME passes in 1573 s (release 1.3's bench beside the flow),,,,,,,

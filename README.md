@@ -35,7 +35,7 @@ Figures name the run that made them. Runs are recorded in `runs/` (table `runs/r
 | four-state reset check | no unknown control output | pass | pass on the patched RTL | pass on the patched RTL | pass on the patched RTL |
 | outline | 3:2, 52% starting utilization | 205.362 x 136.890 um, 55.3% after routing | same outline, 55.4% after the ECO | same outline, 54.8% after routing | same outline, 54.8% after routing |
 | flow from an empty build folder | under 4.5 h | 2 h 01 min to the final database on 12 threads | ECO 2,556 s more (patch, route, timing, finish) after a 205 s resynthesis | 86 min to the final database on 12 threads (its own synthesis; stages of run clean-8) | 2 h 42 min on 12 threads, beside release 1.2's flow and sign-off probes (detailed route 4,224 s) |
-| CI (`make test` on a clean clone, empty HOME) | about 20 minutes | pass in 849 s (CI replica of commit db4aeec, which adds release 1.2's lock and design checks) | pass in 849 s (CI replica of commit db4aeec) | pass in 748 s (CI replica of commit 6901b00) | CI_REV3 |
+| CI (`make test` on a clean clone, empty HOME) | about 20 minutes | pass in 849 s (CI replica of commit db4aeec, which adds release 1.2's lock and design checks) | pass in 849 s (CI replica of commit db4aeec) | pass in 748 s (CI replica of commit 6901b00) | pass in 1,573 s (CI replica of commit cd5488b, which adds release 1.3's bench, coverage and mutants beside the flow) |
 
 ## Release 1.1
 
