@@ -107,6 +107,27 @@ rebuild would have stopped on it, so the change does not act on release
 1.2's tree. Release 1.2's database in this session's build was made before
 the change, and its stamp now asks for its tree again.
 
+Probes before the layout
+------------------------
+
+- Run rev3-bench-1 (``make bench-rev3``, sign-off's lock, design, bench,
+  coverage and mutant checks on release 1.3's sources): all passed, lines
+  and branches 100%, mutants 28 of 30 and 19 of 20 in control logic.
+- Runs rev3-probe-1 and rev3-probe-2: release 1.3's bench built with
+  Verilator on release 1.2's RTL (32 faults in ``access_reset``, ``edges``
+  fails) and on release 1.3's RTL with the wait after a core reset cut to
+  one cycle (16 faults).
+- Run sdc-probe-1: sign-off's timing and crossings checks with release 1.3's
+  first constraints on release 1.2's final database. 1,489 crossings from
+  ``rst_n`` in scan shift were unlisted, and ``scan_en``'s paths to the
+  ``reg_clk`` chain missed by 4.52 ns at SS under the 998 ps crossing bound.
+  Run sdc-probe-2, with the ``rst_n`` entry and a second reference for
+  ``scan_en``, passed crossings and slack; the whole run of rev3-1 then
+  failed that form on exceptions and constrained, which led to the
+  shift-period bound.
+- Run ci-10: ``make test`` on a clean clone of commit cd5488b with an
+  empty HOME passed in 1,573 s.
+
 scan_en
 -------
 

@@ -81,11 +81,12 @@ ir-sweep-3,2026-12-24,e529403,28,bump offset sweep on release 1.2's final databa
 release-1.2,2026-12-24,e529403,28,signoff run --release of puw_engine_rev2 on the build of clean-8 (SIGNOFF PASS: 30 passed),12.4,0.0,5.8,0,0,10274,release-1.2.rst
 ci-9,2026-12-24,6901b00,28,CI replica: make test on a clean clone with an empty HOME passes in 748 s,,,,,,,
 survey-2,2026-12-24,e529403,28,survey of release 1.2's final database (clean-8): 1181 hold buffers (215 scan; 504 macro; 462 functional; 400 on input-port paths); 679 clock buffers; skew 47.8/40.7/42.9 ps; virus clock network 5.46 mW,,,,,,,release-1.2.rst
-rev3-bench-1,2026-12-24,53c7eb5,28,make bench-rev3: signoff --only lock;design;bench;coverage;mutants on release 1.3's sources (PARTIAL: 5 of 5 passed; mutants 28/30 and 19/20; lines and branches 100%),,,,,,,
-rev3-probe-1,2026-12-24,53c7eb5,28,release 1.3's bench on release 1.2's RTL (Verilator): access_reset 32 faults with both resets; edges fails on a weight word,,,,,,,
-rev3-probe-2,2026-12-24,53c7eb5,28,release 1.3's bench on release 1.3's RTL with the wait after a core reset cut to one cycle: access_reset 16 faults,,,,,,,
-sdc-probe-1,2026-12-24,53c7eb5,28,signoff --only timing;crossings with release 1.3's constraints on release 1.2's final database (clean rebuild of this session): crossings 1489 unlisted from rst_n in scan_shift; setup of scan_en to reg_clk flops -4.52 ns at SS,,,,,,,
-scan-en-1,2026-12-24,a7ab0cd,28,OpenSTA on release 1.3's final database (rev3-1) with its scan_shift constraints: scan_en setup 2705 ps at SS; hold 10.5 ps at FF (20.0 at SS),,,,,,,
+rev3-bench-1,2026-12-24,53c7eb5,28,make bench-rev3: signoff --only lock;design;bench;coverage;mutants on release 1.3's sources (PARTIAL: 5 of 5 passed; mutants 28/30 and 19/20; lines and branches 100%),,,,,,,release-1.3.rst
+rev3-probe-1,2026-12-24,53c7eb5,28,release 1.3's bench on release 1.2's RTL (Verilator): access_reset 32 faults with both resets; edges fails on a weight word,,,,,,,release-1.3.rst
+rev3-probe-2,2026-12-24,53c7eb5,28,release 1.3's bench on release 1.3's RTL with the wait after a core reset cut to one cycle: access_reset 16 faults,,,,,,,release-1.3.rst
+sdc-probe-1,2026-12-24,53c7eb5,28,signoff --only timing;crossings with release 1.3's constraints on release 1.2's final database (clean rebuild of this session): crossings 1489 unlisted from rst_n in scan_shift; setup of scan_en to reg_clk flops -4.52 ns at SS,,,,,,,release-1.3.rst
+scan-en-1,2026-12-24,a7ab0cd,28,OpenSTA on release 1.3's final database (rev3-1) with its scan_shift constraints: scan_en setup 2705 ps at SS; hold 10.5 ps at FF (20.0 at SS),,,,,,,release-1.3.rst
 rev3-1,2026-12-24,a7ab0cd,28,release 1.3's flow from an empty build folder (make rev3 after make rev2; flow inputs of a7ab0cd) and its whole run on the constraints of the next commit: signoff --record (SIGNOFF OPEN: 28 passed; open: electrical: 2 load pins of net11370 at 348 ps slew against 320 ps),14.1,0.0,4.2,0,0,10283,release-1.3.rst
 views-4,2026-12-24,a7ab0cd,28,views of release 1.3 (make views with its database and constraints) and make model-compare on them (exit 0),,,,,,,release-1.3.rst
-ci-10,2026-12-25,cd5488b,28,CI replica: make test on a clean clone with an empty HOME passes in 1573 s (release 1.3's bench beside the flow),,,,,,,
+ci-10,2026-12-25,cd5488b,28,CI replica: make test on a clean clone with an empty HOME passes in 1573 s (release 1.3's bench beside the flow),,,,,,,release-1.3.rst
+sdc-probe-2,2026-12-24,a7ab0cd,28,signoff --only timing;crossings with release 1.3's second constraints and the rst_n scan-shift crossing entry on release 1.2's final database: crossings; slack; electrical; corners and parasitics pass,,,,,,,release-1.3.rst

@@ -6,7 +6,7 @@ Bhiwandi-PUW is a neural pileup-weighting engine for a Level-1 trigger correlato
 
 *Release 1.1 (run clean-7): the eight charged banks in two rows and the queue at the west edge, the weight memory in the east, the frontend (orange) in the west half, the network (blue) around the weight memory, the register file (green) south and west of it. Drawn from the final database by `scripts/unit_picture.py`; the routed picture of each release is in its run record.*
 
-**Status.** SIGNOFF PASS for both levels in run clean-7, `make signoff` of commit 08fd879 (release 1.0's stages built from 1a6a460, whose stage inputs are the same) in a build folder started empty on this 15-core machine (12 threads): release 1.0 (`puw_engine`, 28 passed) and release 1.1 (`puw_engine_eco1`, 29 passed, frozen included), with the views and our own checks passing for both. Release 1.1 is made: `signoff run signoff/puw_engine_eco1.toml --release` on that build ended SIGNOFF PASS, 30 passed (`runs/release-1.1.rst`). Release 1.0 stays as made (`runs/release-1.0.rst`). Both were rebuilt from an empty build folder on a new 15-core machine in run rebuild-1 (`make eco1` of commit 7167918), whose final databases give the skew and power-ratio figures of run clean-7 again (`runs/release-1.1-survey.rst`); sign-off was not run again on that build. Release 1.2 (`puw_engine_rev2`), a new layout of release 1.1's function with a designed clock tree, is signed off: in run clean-8 (a build folder started empty with `make eco1` and `make rev2-grt`, then `make signoff` of commit e529403, whose stage inputs are those of commit 121fa4b) releases 1.0 and 1.1 passed again with their figures of run clean-7, and release 1.2's whole run, which the kernel had stopped for want of memory inside `make signoff`, was made again alone on the same build: SIGNOFF PASS, 29 passed, frozen against release 1.1 included; our checks passed on it once a model of the ICGx2 clock gate was added (`runs/release-1.2.rst`). Release 1.2 is made: `signoff run signoff/puw_engine_rev2.toml --release` on that build ended SIGNOFF PASS, 30 passed, and it is a drop-in replacement for release 1.1 in the same outline and pins, with the longer clock insertion that the integration notes give. Release 1.3 (`puw_engine_rev3`) is laid out and its whole run ends SIGNOFF OPEN, 28 passed (run rev3-1): every check passes but electrical, where two load pins of one net are at 348 ps against Liberty's 320 ps slew, so it is not signed off and not released (`runs/release-1.3.rst`, `signoff/pending`).
+**Status.** SIGNOFF PASS for both levels in run clean-7, `make signoff` of commit 08fd879 (release 1.0's stages built from 1a6a460, whose stage inputs are the same) in a build folder started empty on this 15-core machine (12 threads): release 1.0 (`puw_engine`, 28 passed) and release 1.1 (`puw_engine_eco1`, 29 passed, frozen included), with the views and our own checks passing for both. Release 1.1 is made: `signoff run signoff/puw_engine_eco1.toml --release` on that build ended SIGNOFF PASS, 30 passed (`runs/release-1.1.rst`). Release 1.0 stays as made (`runs/release-1.0.rst`). Both were rebuilt from an empty build folder on a new 15-core machine in run rebuild-1 (`make eco1` of commit 7167918), whose final databases give the skew and power-ratio figures of run clean-7 again (`runs/release-1.1-survey.rst`); sign-off was not run again on that build. Release 1.2 (`puw_engine_rev2`), a new layout of release 1.1's function with a designed clock tree, is signed off: in run clean-8 (a build folder started empty with `make eco1` and `make rev2-grt`, then `make signoff` of commit e529403, whose stage inputs are those of commit 121fa4b) releases 1.0 and 1.1 passed again with their figures of run clean-7, and release 1.2's whole run, which the kernel had stopped for want of memory inside `make signoff`, was made again alone on the same build: SIGNOFF PASS, 29 passed, frozen against release 1.1 included; our checks passed on it once a model of the ICGx2 clock gate was added (`runs/release-1.2.rst`). Release 1.2 is made: `signoff run signoff/puw_engine_rev2.toml --release` on that build ended SIGNOFF PASS, 30 passed, and it is a drop-in replacement for release 1.1 in the same outline and pins, with the longer clock insertion that the integration notes give. Release 1.3 (`puw_engine_rev3`) is laid out from the flow inputs of commit a7ab0cd and its whole run, on the constraints of commit cd5488b, ends SIGNOFF OPEN, 28 passed (run rev3-1): every check passes but electrical, where two load pins of one net are at 348 ps against Liberty's 320 ps slew, so it is not signed off and not released (`runs/release-1.3.rst`, `signoff/pending`).
 
 ## Targets and results
 
