@@ -55,6 +55,13 @@ FINAL_INPUTS = $(ROOT)/flow/final_post.tcl
 # finish (POWER_RUN, ORFS targets; its result is 5_4_power.odb).
 POWER_RUN ?=
 POWER_INPUTS ?=
+# And repeaters on long nets after that (REPEAT_RUN; its result is
+# 5_4_repeat.odb), which read an extraction of the database before them.
+REPEAT_RUN ?=
+REPEAT_INPUTS ?=
+REPEAT_AFTER = $(if $(POWER_RUN),power,eco)
+REPEAT_PREPARE = $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_repeat_extract \
+		PUW_EXTRACT_DB=5_4_$(REPEAT_AFTER).odb PUW_EXTRACT_SPEF=5_4_repeat.spef
 
 # Synthesis reads only the clock period from the SDC, and that is set in
 # config.mk. The constraints are an input of the floorplan instead, which puts
@@ -114,7 +121,8 @@ $(eval $(call stage,route,grt,$(ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_
 $(eval $(call stage,leaves,route,$(LEAVES_INPUTS),$(LEAVES_RUN),5_4_leaves.odb,leaves.odb,$(LEAVES_PREPARE)))
 $(eval $(call stage,eco,$(if $(LEAVES),leaves,route),$(ECO_INPUTS),$(ECO_RUN),5_4_eco.odb,eco.odb,$(ECO_PREPARE)))
 $(if $(POWER_RUN),$(eval $(call stage,power,eco,$(POWER_INPUTS),$(POWER_RUN),5_4_power.odb,power.odb)))
-$(eval $(call stage,final,$(if $(POWER_RUN),power,eco),$(FINAL_INPUTS),do-finish do-gds,6_final.odb,final.odb))
+$(if $(REPEAT_RUN),$(eval $(call stage,repeat,$(REPEAT_AFTER),$(REPEAT_INPUTS),$(REPEAT_RUN),5_4_repeat.odb,repeat.odb,$(REPEAT_PREPARE))))
+$(eval $(call stage,final,$(if $(REPEAT_RUN),repeat,$(REPEAT_AFTER)),$(FINAL_INPUTS),do-finish do-gds,6_final.odb,final.odb))
 
 .PHONY: clean-stamps
 clean-stamps:

@@ -25,7 +25,16 @@ REV3_FLOW = $(MAKE) --no-print-directory -f $(REV3_ROOT)/flow/flow.mk BUILD=$(RE
 	CONSTRAINTS=$(REV3_CONSTRAINTS) CTS_INPUTS="$(REV3_CTS_INPUTS)" PINS=$(REV3_ROOT)/flow/rev2_pins.tcl \
 	CTS_RUN="run RUN_SCRIPT=$(REV3_ROOT)/flow/rev2_cts.tcl RUN_LOG_NAME_STEM=4_1_cts do-4_cts" \
 	POWER_INPUTS="$(addprefix $(REV3_ROOT)/flow/,rev2_power.tcl eco_procs.tcl)" \
-	POWER_RUN="run RUN_SCRIPT=$(REV3_ROOT)/flow/rev2_power.tcl RUN_LOG_NAME_STEM=5_4_power"
+	POWER_RUN="run RUN_SCRIPT=$(REV3_ROOT)/flow/rev2_power.tcl RUN_LOG_NAME_STEM=5_4_power" \
+	$(if $(REV3_REPEAT),$(REV3_REPEAT_STAGE))
+
+# Repeaters on long nets, for trials only: the stage has not yet routed clean
+# on release 1.3's database, so make rev3 leaves it out. It writes the
+# router's database that the finish reads, so a trial takes a build folder of
+# its own: make rev3 REV3_REPEAT=1 REV3=build/rev3-repeat
+REV3_REPEAT ?=
+REV3_REPEAT_STAGE = REPEAT_INPUTS="$(addprefix $(REV3_ROOT)/flow/,eco_repeaters.tcl eco_extract.tcl eco_procs.tcl route_layers.tcl)" \
+	REPEAT_RUN="run RUN_SCRIPT=$(REV3_ROOT)/flow/eco_repeaters.tcl RUN_LOG_NAME_STEM=5_4_repeat PUW_REPEAT_DB=5_4_power.odb"
 
 # Patched sources
 # Release 1.1's patches first, then the revision's, on fresh copies, so a

@@ -60,9 +60,9 @@ mode. They are loads of one net, net11370, which runs from one BUFx5
 driver to five bank wrappers across the bank rows. The flow's ECO stage had
 already moved the driver to SLVT (its log: 2 pins over Liberty's 320 ps
 after the flavour swaps), and the slew at the driver is 99 ps, so the wire
-sets it. The mend is a repeater near the far banks with an incremental route
-on the routed database, which has not run, so release 1.3 is not signed off
-and no release run was made.
+sets it. The mend, a repeater near the far banks with an incremental route
+on the routed database, has not yet routed clean (section The repeater on
+net11370), so release 1.3 is not signed off and no release run was made.
 
 =============================  =========================  =========================
 figure                         release 1.2 (clean-8)      release 1.3 (rev3-1)
@@ -137,12 +137,105 @@ core-domain flip-flops, 3,196 ps to the ``reg_clk`` flip-flops under the
 shift-period bound, and 10.5 ps of hold at FF (20.0 ps at SS). Sign-off's
 slack, exceptions and constrained checks pass with them.
 
+The repeater on net11370
+------------------------
+
+After run rev3-1 we wrote a stage for the routed database
+(``flow/eco_repeaters.tcl``). It finds the signal nets with a load pin over
+300 ps, ranks each net's loads by distance from the driver, and moves the
+loads beyond the widest step in that distance to a new buffer at their
+middle, with an incremental global and detailed route of the two nets. On
+net11370 it moves the four loads of banks 4 to 7, 99 um from the driver, to
+``repeater_0`` (BUFx5, SLVT) at (66.2, 12.8) um. The stage writes the
+database first and then reads its own extraction, which after the second
+run gave:
+
+.. code-block:: text
+
+   REPEAT after: net11370 at 116.1 ps, repeater_net_0 at 32.9 ps
+   REPEAT after: 0 nets with a load pin over 300.0 ps, 0 over 320 ps
+   REPEAT after, slow: setup 14.1 ps, hold 17.0 ps
+   REPEAT after, fast: setup 251.1 ps, hold 4.2 ps
+
+The slew is mended, but the detailed router never finished clean, so the
+stage stops on any violation it leaves and ``make rev3`` does not run it.
+
+==============  ================================================  ==========
+run             route of the two nets                              violations
+==============  ================================================  ==========
+rev3-repeat-1   as globally routed, M2 to M7                       stopped
+rev3-repeat-2   the same, run again after the stop                 200
+rev3-repeat-3   M2 to M6                                           53
+rev3-repeat-4   M2 to M6, guides widened by three GCells           55
+rev3-repeat-5   M2 to M6, the old net's guides as its corridor     27
+==============  ================================================  ==========
+
+- Every run stopped once in its first iteration with DRT-1231 on the scan
+  enable pin of ``u_frontend/g_lane[4].u_lane/phi_shifted[6]``, a flip-flop
+  that no edit touched. The stage then takes the wires off that pin's net
+  and routes again in the same session, which ran through each time.
+- In run rev3-repeat-2 the incremental route gave net11370's 100 um run one
+  GCell column on M7, which is four-fifths supply straps in the core, and
+  181 of the 200 violations lay along it. That run's stage did not yet count
+  violations, so the finish ran on it; nothing was signed off from it.
+- On M2 to M6 the new run shorted with other nets and a clock trunk along
+  its column, and widened guides did not move it.
+- With the old net's corridor, the run itself routed clean. The 27
+  violations left are shorts of ``repeater_net_0`` on M4 to M6 with the
+  supply rails and with the obstructions of the macros of banks 5 and 6 at
+  y = 13.34 um, the edge of the bank row, and eight on net11370 near the
+  loads of banks 0 and 4. The shorts with the rails and macros were at the
+  same places in every run that got that far, so they come from reaching
+  those pins on this database, which the router did not resolve in 64
+  iterations.
+
+After run rev3-repeat-5 the router's database was restored from the
+leakage recovery's and the finish was made again, so the build's final
+database is run rev3-1's again.
+
+Skew
+----
+
+Run skew-probe-1 read the routed arrivals of release 1.3 and release 1.2
+at SS with OpenSTA on copies of their finished databases and extractions
+(release 1.3's copy read 72.8 ps, as in run rev3-1), leaf by leaf and
+subtree by subtree. The miss is a broad offset between regions plus one
+badly fed leaf, not a few stray sinks: 1,081 sinks lie more than 25 ps
+below the mean, against 415 in release 1.2.
+
+==========  ======================  =============
+region      offset at the tree      offset routed
+==========  ======================  =============
+east        -4.9 ps                 +11.0 ps
+south       -5.0 ps                 +4.1 ps
+west        +1.9 ps                 -1.9 ps
+==========  ======================  =============
+
+The tree script padded the trunk to the east region with a BUFx12f placed
+61 um east of its trunk buffer, across the weight memory. The wire into it
+was estimated at 13.2 ps and routed at 24.7 ps, since the trunk net routed
+to 235 um, 149 um of it on M4 (release 1.2's trunk: 181 um, 63 um on M6).
+The latest leaf, ``clkbuf_leaf_5_clknet_gate_63831_array`` in the
+requantizer's gated branch, hangs on a level buffer whose net runs 221 um
+round the weight memory, 45.9 ps of wire into that leaf (18.6 ps
+estimated); without it the figure would be 66.6 ps. The earliest sinks are
+the gather's leaves in the west, 6 to 10 ps below the mean. The power stage
+changed no clock buffer.
+
+A flavour change of 37 named clock buffers (14 to SLVT, 23 to RVT), chosen
+from measured one-at-a-time shifts, gave 44.8 / 47.2 / 54.4 ps at SS / TT /
+FF on a scratch copy, with setup at SS from +14.1 to +8.5 ps and hold at FF
+from +4.2 to +4.7 ps. It misses 50 ps at FF, names cells of this one build,
+and is not a flow stage, so it was not put into the flow or run through
+sign-off. Moving the late leaf to a nearer level buffer would need an
+incremental route of two nets and was not tried.
+
 What was not run, and what is missed
 ------------------------------------
 
-- The slew mend on the routed database, and therefore release 1.3's
-  sign-off and release run.
-- The plan's 50 ps skew at release 1.3.
+- A clean route of the slew mend (section The repeater on net11370), and
+  therefore release 1.3's sign-off and release run.
+- The plan's 50 ps skew at release 1.3 (section Skew).
 - Hold from ``scan_en`` to the ``reg_clk`` flip-flops is not timed in scan
   shift, since the crossing between the two clocks has no hold check. A
   probe that also referenced ``scan_en`` to ``reg_clk`` gave 186 ps of hold

@@ -90,3 +90,9 @@ rev3-1,2026-12-24,a7ab0cd,28,release 1.3's flow from an empty build folder (make
 views-4,2026-12-24,a7ab0cd,28,views of release 1.3 (make views with its database and constraints) and make model-compare on them (exit 0),,,,,,,release-1.3.rst
 ci-10,2026-12-25,cd5488b,28,CI replica: make test on a clean clone with an empty HOME passes in 1573 s (release 1.3's bench beside the flow),,,,,,,release-1.3.rst
 sdc-probe-2,2026-12-24,a7ab0cd,28,signoff --only timing;crossings with release 1.3's second constraints and the rst_n scan-shift crossing entry on release 1.2's final database: crossings; slack; electrical; corners and parasitics pass,,,,,,,release-1.3.rst
+skew-probe-1,2026-12-25,06c667e,28,OpenSTA on copies of release 1.3's and release 1.2's finished databases: routed clock arrivals at SS by leaf and region (release 1.3: 1081 sinks over 25 ps below the mean; east region +11.0 ps); a flavour change of 37 named clock buffers on a scratch copy gives 44.8/47.2/54.4 ps at SS/TT/FF,,,,,,,release-1.3.rst
+rev3-repeat-1,2026-12-25,06c667e,28,repeater stage on release 1.3's routed database: one repeater on net11370 with an incremental route on M2 to M7; the detailed router stopped with DRT-1231 on an untouched scan-enable pin,,,,,,,release-1.3.rst
+rev3-repeat-2,2026-12-25,06c667e,28,repeater stage with the route run again after DRT-1231: 200 violations left after 64 iterations (181 on net11370 along an M7 run among the supply straps); slew of net11370 116.1 ps and of the repeater's net 32.9 ps,14.1,,4.2,,200,,release-1.3.rst
+rev3-repeat-3,2026-12-25,06c667e,28,repeater stage routing its nets on M2 to M6: 53 violations left (shorts with other nets and a clock trunk along the new run and with a bank macro),,,,,53,,release-1.3.rst
+rev3-repeat-4,2026-12-25,06c667e,28,repeater stage with the new nets' guides widened by three GCells: 141 then 69 then 55 violations; stopped by hand in its fourth iteration,,,,,55,,release-1.3.rst
+rev3-repeat-5,2026-12-25,06c667e,28,repeater stage with the old net's route corridor as guides: 102 then 51 then 27 violations; 27 left (shorts of the repeater's net with the supply rails and two bank macros at the edge of the bank row),,,,,27,,release-1.3.rst
