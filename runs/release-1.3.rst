@@ -126,7 +126,8 @@ Probes before the layout
   failed that form on exceptions and constrained, which led to the
   shift-period bound.
 - Run ci-10: ``make test`` on a clean clone of commit cd5488b with an
-  empty HOME passed in 1,573 s.
+  empty HOME passed in 1,573 s. Run ci-11, the same on commit 9de2664,
+  which adds the repeater stage outside ``make rev3``, passed in 1,634 s.
 
 scan_en
 -------
@@ -168,6 +169,7 @@ rev3-repeat-2   the same, run again after the stop                 200
 rev3-repeat-3   M2 to M6                                           53
 rev3-repeat-4   M2 to M6, guides widened by three GCells           55
 rev3-repeat-5   M2 to M6, the old net's guides as its corridor     27
+rev3-repeat-6   as rev3-repeat-5, repeater above the bank macros   28
 ==============  ================================================  ==========
 
 - Every run stopped once in its first iteration with DRT-1231 on the scan
@@ -188,6 +190,14 @@ rev3-repeat-5   M2 to M6, the old net's guides as its corridor     27
   same places in every run that got that far, so they come from reaching
   those pins on this database, which the router did not resolve in 64
   iterations.
+- Run rev3-repeat-6 moved the repeater out of the channel between the
+  macros of banks 5 and 6 to 2 um above the bank macros, (66.2, 37.7) um,
+  on a copy of the build. It left the same 27 shorts and one more beside
+  the repeater, so where the repeater stands is not the cause. The shorts
+  are M4 pieces of the repeater's net at y = 13.34 um inside the spans of
+  the bank 5 and bank 6 macros, which the router laid in every run whatever
+  its guides. That change was not kept; the committed stage is run
+  rev3-repeat-5's.
 
 After run rev3-repeat-5 the router's database was restored from the
 leakage recovery's and the finish was made again, so the build's final

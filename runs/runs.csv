@@ -96,3 +96,5 @@ rev3-repeat-2,2026-12-25,06c667e,28,repeater stage with the route run again afte
 rev3-repeat-3,2026-12-25,06c667e,28,repeater stage routing its nets on M2 to M6: 53 violations left (shorts with other nets and a clock trunk along the new run and with a bank macro),,,,,53,,release-1.3.rst
 rev3-repeat-4,2026-12-25,06c667e,28,repeater stage with the new nets' guides widened by three GCells: 141 then 69 then 55 violations; stopped by hand in its fourth iteration,,,,,55,,release-1.3.rst
 rev3-repeat-5,2026-12-25,06c667e,28,repeater stage with the old net's route corridor as guides: 102 then 51 then 27 violations; 27 left (shorts of the repeater's net with the supply rails and two bank macros at the edge of the bank row),,,,,27,,release-1.3.rst
+rev3-repeat-6,2026-12-25,9de2664,28,repeater stage of commit 9de2664 with the repeater moved out of the bank channel to 2 um above the bank macros (66.2 37.7 um) on a copy of the build: 104 then 52 then 28 violations; 28 left (the same shorts of the repeater's net at y 13.34 um plus one beside the repeater); stopped by hand; the change was not kept,,,,,28,,release-1.3.rst
+ci-11,2026-12-25,9de2664,28,CI replica: make test on a clean clone with an empty HOME passes in 1634 s,,,,,,,release-1.3.rst

@@ -6,7 +6,7 @@ Bhiwandi-PUW is a neural pileup-weighting engine for a Level-1 trigger correlato
 
 *Release 1.1 (run clean-7): the eight charged banks in two rows and the queue at the west edge, the weight memory in the east, the frontend (orange) in the west half, the network (blue) around the weight memory, the register file (green) south and west of it. Drawn from the final database by `scripts/unit_picture.py`; the routed picture of each release is in its run record.*
 
-**Status.** SIGNOFF PASS for both levels in run clean-7, `make signoff` of commit 08fd879 (release 1.0's stages built from 1a6a460, whose stage inputs are the same) in a build folder started empty on this 15-core machine (12 threads): release 1.0 (`puw_engine`, 28 passed) and release 1.1 (`puw_engine_eco1`, 29 passed, frozen included), with the views and our own checks passing for both. Release 1.1 is made: `signoff run signoff/puw_engine_eco1.toml --release` on that build ended SIGNOFF PASS, 30 passed (`runs/release-1.1.rst`). Release 1.0 stays as made (`runs/release-1.0.rst`). Both were rebuilt from an empty build folder on a new 15-core machine in run rebuild-1 (`make eco1` of commit 7167918), whose final databases give the skew and power-ratio figures of run clean-7 again (`runs/release-1.1-survey.rst`); sign-off was not run again on that build. Release 1.2 (`puw_engine_rev2`), a new layout of release 1.1's function with a designed clock tree, is signed off: in run clean-8 (a build folder started empty with `make eco1` and `make rev2-grt`, then `make signoff` of commit e529403, whose stage inputs are those of commit 121fa4b) releases 1.0 and 1.1 passed again with their figures of run clean-7, and release 1.2's whole run, which the kernel had stopped for want of memory inside `make signoff`, was made again alone on the same build: SIGNOFF PASS, 29 passed, frozen against release 1.1 included; our checks passed on it once a model of the ICGx2 clock gate was added (`runs/release-1.2.rst`). Release 1.2 is made: `signoff run signoff/puw_engine_rev2.toml --release` on that build ended SIGNOFF PASS, 30 passed, and it is a drop-in replacement for release 1.1 in the same outline and pins, with the longer clock insertion that the integration notes give. Release 1.3 (`puw_engine_rev3`) is laid out from the flow inputs of commit a7ab0cd and its whole run, on the constraints of commit cd5488b, ends SIGNOFF OPEN, 28 passed (run rev3-1): every check passes but electrical, where two load pins of one net are at 348 ps against Liberty's 320 ps slew, so it is not signed off and not released (`runs/release-1.3.rst`, `signoff/pending`). A repeater on that net by a stage on the routed database (`flow/eco_repeaters.tcl`) takes the worst load to 116.1 ps, but in five runs on run rev3-1's build (rev3-repeat-1 to -5, with the stage's script in five forms, the last of them committed) the detailed router left 27 to 200 violations, so `make rev3` leaves the stage out and the build's final database is run rev3-1's.
+**Status.** SIGNOFF PASS for both levels in run clean-7, `make signoff` of commit 08fd879 (release 1.0's stages built from 1a6a460, whose stage inputs are the same) in a build folder started empty on this 15-core machine (12 threads): release 1.0 (`puw_engine`, 28 passed) and release 1.1 (`puw_engine_eco1`, 29 passed, frozen included), with the views and our own checks passing for both. Release 1.1 is made: `signoff run signoff/puw_engine_eco1.toml --release` on that build ended SIGNOFF PASS, 30 passed (`runs/release-1.1.rst`). Release 1.0 stays as made (`runs/release-1.0.rst`). Both were rebuilt from an empty build folder on a new 15-core machine in run rebuild-1 (`make eco1` of commit 7167918), whose final databases give the skew and power-ratio figures of run clean-7 again (`runs/release-1.1-survey.rst`); sign-off was not run again on that build. Release 1.2 (`puw_engine_rev2`), a new layout of release 1.1's function with a designed clock tree, is signed off: in run clean-8 (a build folder started empty with `make eco1` and `make rev2-grt`, then `make signoff` of commit e529403, whose stage inputs are those of commit 121fa4b) releases 1.0 and 1.1 passed again with their figures of run clean-7, and release 1.2's whole run, which the kernel had stopped for want of memory inside `make signoff`, was made again alone on the same build: SIGNOFF PASS, 29 passed, frozen against release 1.1 included; our checks passed on it once a model of the ICGx2 clock gate was added (`runs/release-1.2.rst`). Release 1.2 is made: `signoff run signoff/puw_engine_rev2.toml --release` on that build ended SIGNOFF PASS, 30 passed, and it is a drop-in replacement for release 1.1 in the same outline and pins, with the longer clock insertion that the integration notes give. Release 1.3 (`puw_engine_rev3`) is laid out from the flow inputs of commit a7ab0cd and its whole run, on the constraints of commit cd5488b, ends SIGNOFF OPEN, 28 passed (run rev3-1): every check passes but electrical, where two load pins of one net are at 348 ps against Liberty's 320 ps slew, so it is not signed off and not released (`runs/release-1.3.rst`, `signoff/pending`). A repeater on that net by a stage on the routed database (`flow/eco_repeaters.tcl`) takes the worst load to 116.1 ps, but in six runs on run rev3-1's build (rev3-repeat-1 to -6, with the stage's script in six forms, the fifth of them committed) the detailed router left 27 to 200 violations, so `make rev3` leaves the stage out and the build's final database is run rev3-1's.
 
 ## Targets and results
 
@@ -35,7 +35,7 @@ Figures name the run that made them. Runs are recorded in `runs/` (table `runs/r
 | four-state reset check | no unknown control output | pass | pass on the patched RTL | pass on the patched RTL | pass on the patched RTL |
 | outline | 3:2, 52% starting utilization | 205.362 x 136.890 um, 55.3% after routing | same outline, 55.4% after the ECO | same outline, 54.8% after routing | same outline, 54.8% after routing |
 | flow from an empty build folder | under 4.5 h | 2 h 01 min to the final database on 12 threads | ECO 2,556 s more (patch, route, timing, finish) after a 205 s resynthesis | 86 min to the final database on 12 threads (its own synthesis; stages of run clean-8) | 2 h 42 min on 12 threads, beside release 1.2's flow and sign-off probes (detailed route 4,224 s) |
-| CI (`make test` on a clean clone, empty HOME) | about 20 minutes | pass in 849 s (CI replica of commit db4aeec, which adds release 1.2's lock and design checks) | pass in 849 s (CI replica of commit db4aeec) | pass in 748 s (CI replica of commit 6901b00) | pass in 1,573 s (CI replica of commit cd5488b, which adds release 1.3's bench, coverage and mutants beside the flow) |
+| CI (`make test` on a clean clone, empty HOME) | about 20 minutes | pass in 849 s (CI replica of commit db4aeec, which adds release 1.2's lock and design checks) | pass in 849 s (CI replica of commit db4aeec) | pass in 748 s (CI replica of commit 6901b00) | pass in 1,634 s (CI replica of commit 9de2664, which adds the repeater stage outside `make rev3`; run ci-11) |
 
 ## Release 1.1
 
@@ -86,7 +86,7 @@ The changes are patches in `rev3/`, applied after `eco/` by `make rev3-sources` 
 
 *Release 1.3 (run rev3-1): release 1.2's floorplan, regions and trunk on release 1.3's netlist. Drawn from the final database by `scripts/unit_picture.py --clock`.*
 
-Release 1.3's whole run (run rev3-1) ends SIGNOFF OPEN, 28 passed, with the frozen check against release 1.2 passing. Electrical is open: net11370, from one BUFx5 driver that the flow's ECO stage had already moved to SLVT to five bank wrappers across the bank rows, reaches 348 ps of slew at two of its loads at SS against Liberty's 320 ps, set by its wire (99 ps at the driver). A repeater at the far loads with an incremental route mends the slew (116.1 ps at the worst load), but the router has not yet routed it clean: the last run left 27 shorts where the repeater's net reaches the loads at the edge of the bank row (run rev3-repeat-5). The stage is tried by `make rev3 REV3_REPEAT=1 REV3=build/rev3-repeat`, in a build folder of its own since it rewrites the database that the finish reads. The skew, 72.8 ps at SS by our check, is within the 80 ps limit but not the plan's 50 ps that release 1.2 met: the east region arrives 11 ps late behind a trunk pad across the weight memory, and one leaf is fed round it (run skew-probe-1).
+Release 1.3's whole run (run rev3-1) ends SIGNOFF OPEN, 28 passed, with the frozen check against release 1.2 passing. Electrical is open: net11370, from one BUFx5 driver that the flow's ECO stage had already moved to SLVT to five bank wrappers across the bank rows, reaches 348 ps of slew at two of its loads at SS against Liberty's 320 ps, set by its wire (99 ps at the driver). A repeater at the far loads with an incremental route mends the slew (116.1 ps at the worst load), but the router has not yet routed it clean: its best run left 27 shorts where the repeater's net reaches the loads at the edge of the bank row (run rev3-repeat-5), and moving the repeater out of the bank channel did not change them (run rev3-repeat-6). The stage is tried by `make rev3 REV3_REPEAT=1 REV3=build/rev3-repeat`, in a build folder of its own since it rewrites the database that the finish reads. The skew, 72.8 ps at SS by our check, is within the 80 ps limit but not the plan's 50 ps that release 1.2 met: the east region arrives 11 ps late behind a trunk pad across the weight memory, and one leaf is fed round it (run skew-probe-1).
 
 `make rev3` builds release 1.3 in `build/rev3` and `make signoff-rev3` signs it off with our checks, with the frozen check against release 1.2's layout.
 
@@ -104,7 +104,7 @@ Release 1.3's whole run (run rev3-1) ends SIGNOFF OPEN, 28 passed, with the froz
 
 ## What is open
 
-- **Release 1.3 not signed off:** two load pins of net11370 over Liberty's 320 ps slew (348 ps at SS) need a repeater on the routed database, whose incremental route has left 27 violations at best in five runs (rev3-repeat-1 to -5); its skew is 72.8 ps at SS against the plan's 50 ps, from the east region's trunk pad and one leaf fed round the weight memory (run skew-probe-1; `signoff/pending`, `runs/release-1.3.rst`). Releases 1.0 to 1.2 keep the window, reset and `scan_en` faults that release 1.3 mends (integration notes, errata).
+- **Release 1.3 not signed off:** two load pins of net11370 over Liberty's 320 ps slew (348 ps at SS) need a repeater on the routed database, whose incremental route has left 27 violations at best in six runs (rev3-repeat-1 to -6), M4 pieces of the repeater's net inside two bank macros' spans that the router lays whatever its guides; its skew is 72.8 ps at SS against the plan's 50 ps, from the east region's trunk pad and one leaf fed round the weight memory (run skew-probe-1; `signoff/pending`, `runs/release-1.3.rst`). Releases 1.0 to 1.2 keep the window, reset and `scan_en` faults that release 1.3 mends (integration notes, errata).
 - **Not run in this session:** releases 1.0 and 1.1 were not rebuilt, and `make signoff` of all four levels, in its new form, has not run.
 - **Release 1.2's own targets missed:** functional hold buffers 462 against 277, most of them on input-port paths that the port budgets set; 11 leaf nets over 25 um (widest 28.9 um); the clock network spends 5.46 mW of virus power against release 1.1's 4.86 mW; `make signoff` of all three levels within 5 hours as one run (`signoff/pending`).
 - **Release 1.2's clock insertion** is about 75 ps longer than release 1.0's and 1.1's at SS (391 ps mean arrival), which the die's tree must follow (integration notes, Clocks).
