@@ -6,7 +6,7 @@ Bhiwandi-PUW is a neural pileup-weighting engine for a Level-1 trigger correlato
 
 *Release 1.1 (run clean-7): the eight charged banks in two rows and the queue at the west edge, the weight memory in the east, the frontend (orange) in the west half, the network (blue) around the weight memory, the register file (green) south and west of it. Drawn from the final database by `scripts/unit_picture.py`; the routed picture of each release is in its run record.*
 
-**Status.** SIGNOFF PASS for both levels in run clean-7, `make signoff` of commit 08fd879 (release 1.0's stages built from 1a6a460, whose stage inputs are the same) in a build folder started empty on this 15-core machine (12 threads): release 1.0 (`puw_engine`, 28 passed) and release 1.1 (`puw_engine_eco1`, 29 passed, frozen included), with the views and our own checks passing for both. Release 1.1 is made: `signoff run signoff/puw_engine_eco1.toml --release` on that build ended SIGNOFF PASS, 30 passed (`runs/release-1.1.rst`). Release 1.0 stays as made (`runs/release-1.0.rst`). Both were rebuilt from an empty build folder on a new 15-core machine in run rebuild-1 (`make eco1` of commit 7167918), whose final databases give the skew and power-ratio figures of run clean-7 again (`runs/release-1.1-survey.rst`); sign-off was not run again on that build. Release 1.2 (`puw_engine_rev2`), a new layout of release 1.1's function with a designed clock tree, is signed off: in run clean-8 (a build folder started empty with `make eco1` and `make rev2-grt`, then `make signoff` of commit e529403, whose stage inputs are those of commit 121fa4b) releases 1.0 and 1.1 passed again with their figures of run clean-7, and release 1.2's whole run, which the kernel had stopped for want of memory inside `make signoff`, was made again alone on the same build: SIGNOFF PASS, 29 passed, frozen against release 1.1 included; our checks passed on it once a model of the ICGx2 clock gate was added (`runs/release-1.2.rst`). Release 1.2 is made: `signoff run signoff/puw_engine_rev2.toml --release` on that build ended SIGNOFF PASS, 30 passed, and it is a drop-in replacement for release 1.1 in the same outline and pins, with the longer clock insertion that the integration notes give. Release 1.3 (`puw_engine_rev3`) is laid out from the flow inputs of commit a7ab0cd and its whole run, on the constraints of commit cd5488b, ends SIGNOFF OPEN, 28 passed (run rev3-1): every check passes but electrical, where two load pins of one net are at 348 ps against Liberty's 320 ps slew, so it is not signed off and not released (`runs/release-1.3.rst`, `signoff/pending`). A repeater on that net by a stage on the routed database (`flow/eco_repeaters.tcl`) takes the worst load to 116.1 ps, but in six runs on run rev3-1's build (rev3-repeat-1 to -6, with the stage's script in six forms, the fifth of them committed) the detailed router left 27 to 200 violations, so `make rev3` leaves the stage out and the build's final database is run rev3-1's.
+**Status.** SIGNOFF PASS for both levels in run clean-7, `make signoff` of commit 08fd879 (release 1.0's stages built from 1a6a460, whose stage inputs are the same) in a build folder started empty on this 15-core machine (12 threads): release 1.0 (`puw_engine`, 28 passed) and release 1.1 (`puw_engine_eco1`, 29 passed, frozen included), with the views and our own checks passing for both. Release 1.1 is made: `signoff run signoff/puw_engine_eco1.toml --release` on that build ended SIGNOFF PASS, 30 passed (`runs/release-1.1.rst`). Release 1.0 stays as made (`runs/release-1.0.rst`). Both were rebuilt from an empty build folder on a new 15-core machine in run rebuild-1 (`make eco1` of commit 7167918), whose final databases give the skew and power-ratio figures of run clean-7 again (`runs/release-1.1-survey.rst`); sign-off was not run again on that build. Release 1.2 (`puw_engine_rev2`), a new layout of release 1.1's function with a designed clock tree, is signed off: in run clean-8 (a build folder started empty with `make eco1` and `make rev2-grt`, then `make signoff` of commit e529403, whose stage inputs are those of commit 121fa4b) releases 1.0 and 1.1 passed again with their figures of run clean-7, and release 1.2's whole run, which the kernel had stopped for want of memory inside `make signoff`, was made again alone on the same build: SIGNOFF PASS, 29 passed, frozen against release 1.1 included; our checks passed on it once a model of the ICGx2 clock gate was added (`runs/release-1.2.rst`). Release 1.2 is made: `signoff run signoff/puw_engine_rev2.toml --release` on that build ended SIGNOFF PASS, 30 passed, and it is a drop-in replacement for release 1.1 in the same outline and pins, with the longer clock insertion that the integration notes give. Release 1.3 (`puw_engine_rev3`) is laid out from the flow inputs of commit a7ab0cd and its whole run, on the constraints of commit cd5488b, ends SIGNOFF OPEN, 28 passed (run rev3-1): every check passes but electrical, where two load pins of one net are at 348 ps against Liberty's 320 ps slew, so it is not signed off and not released (`runs/release-1.3.rst`, `signoff/pending`). A repeater on that net by a stage on the routed database (`flow/eco_repeaters.tcl`) takes the worst load to 116.1 ps, but in six runs on run rev3-1's build (rev3-repeat-1 to -6, with the stage's script in six forms, the fifth of them committed in 9de2664) the detailed router left 27 to 200 violations, so `make rev3` leaves the stage out and the build's final database is run rev3-1's.
 
 ## Targets and results
 
@@ -14,11 +14,11 @@ Figures name the run that made them. Runs are recorded in `runs/` (table `runs/r
 
 | target | limit | release 1.0 (clean-7) | release 1.1, `puw_engine_eco1` (clean-7) | release 1.2, `puw_engine_rev2` (clean-8) | release 1.3, `puw_engine_rev3` (rev3-1) |
 |---|---|---|---|---|---|
-| whole sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed; release run 30 passed | SIGNOFF PASS, 29 passed, frozen against release 1.1 included (run clean-8, made again alone); release run 30 passed | SIGNOFF OPEN, 28 passed, open: electrical (two load pins of one net at 348 ps against 320 ps slew, `signoff/pending`); frozen against release 1.2 passes; not released |
+| whole sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed; release run 30 passed | SIGNOFF PASS, 29 passed, frozen against release 1.1 included (run clean-8, made again alone); release run 30 passed | SIGNOFF OPEN, 28 passed, open: electrical (two load pins of one net at 348 ps against 320 ps slew; a repeater mends it to 116.1 ps but has not routed clean in runs rev3-repeat-1 to -6, `signoff/pending`); frozen against release 1.2 passes; not released |
 | routed timing, every mode and corner | >= 0 | setup +5.9 ps at SS, hold +3.1 ps at FF | setup +5.7 ps at SS, hold +3.8 ps at FF | setup +12.4 ps at SS, hold +5.8 ps at FF | setup +14.1 ps at SS, hold +4.2 ps at FF |
 | static IR drop at virus power, worst bump offset | <= 2.4% per rail | VDD 2.30% (16.1 mV) | VDD 2.30% (16.1 mV), VSS 1.19% | VDD 2.31% (16.2 mV), VSS 1.22% (8.5 mV, our map) at sign-off's bump offset, which the new sweep found to be release 1.2's worst (our study there: VDD 2.37%, VSS 1.33%) | VDD 2.30% (16.1 mV), VSS 1.28% (8.9 mV, our map) at sign-off's bump offset; no sweep |
 | clock slew at TT | <= 60 ps | 45.7 ps | 45.7 ps | 42.3 ps, with no leaf split | 44.3 ps, with no leaf split |
-| core-domain clock skew, macro pins included, own check | <= 80 ps (plan 50 ps) | SS 73.4, TT 63.8, FF 59.4 ps; sign-off 60.9 ps | SS 73.6, TT 64.0, FF 59.5 ps; sign-off 61.2 ps | SS 47.8, TT 40.7, FF 42.9 ps; sign-off 29.0 ps | SS 72.8, TT 65.2, FF 65.0 ps; sign-off 54.7 ps (plan's 50 ps missed, `signoff/pending`) |
+| core-domain clock skew, macro pins included, own check | <= 80 ps (plan 50 ps) | SS 73.4, TT 63.8, FF 59.4 ps; sign-off 60.9 ps | SS 73.6, TT 64.0, FF 59.5 ps; sign-off 61.2 ps | SS 47.8, TT 40.7, FF 42.9 ps; sign-off 29.0 ps | SS 72.8, TT 65.2, FF 65.0 ps; sign-off 54.7 ps (plan's 50 ps missed: east region late behind a trunk pad, run skew-probe-1; `signoff/pending`) |
 | port skew at port registers | sign-off limit | 35.6 ps | 35.7 ps | 11.5 ps | 36.8 ps |
 | detailed routing, antennas, LVS, DRC | no violation | pass | pass (0 router violations, 0 antenna violations) | pass (0 router violations) | pass (0 router violations, DRC and LVS pass) |
 | frozen layout against release 1.0 | ports, pins, pin order, outline, placement, clock tree | not applicable | pass, 7 of 7 items | against release 1.1: ports, pins, pin order, outline; pass, 4 of 4 items | against release 1.2: ports, pins, pin order, outline; pass, 4 of 4 items |
