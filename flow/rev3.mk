@@ -8,7 +8,9 @@
 #
 # The sources are release 1.1's (eco/*.patch) with rev3/*.patch applied on
 # top. The flow is release 1.2's, with its designed clock tree, release 1.1's
-# pins and the leakage recovery, on the level's own copy of the constraints.
+# pins and the leakage recovery, on the level's own copy of the constraints,
+# and a repeater stage on the routed database for nets whose wire sets a load
+# pin's slew over 300 ps (flow/eco_repeaters.tcl).
 
 REV3_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 REV3 ?= $(REV3_ROOT)/build/rev3
@@ -26,14 +28,7 @@ REV3_FLOW = $(MAKE) --no-print-directory -f $(REV3_ROOT)/flow/flow.mk BUILD=$(RE
 	CTS_RUN="run RUN_SCRIPT=$(REV3_ROOT)/flow/rev2_cts.tcl RUN_LOG_NAME_STEM=4_1_cts do-4_cts" \
 	POWER_INPUTS="$(addprefix $(REV3_ROOT)/flow/,rev2_power.tcl eco_procs.tcl)" \
 	POWER_RUN="run RUN_SCRIPT=$(REV3_ROOT)/flow/rev2_power.tcl RUN_LOG_NAME_STEM=5_4_power" \
-	$(if $(REV3_REPEAT),$(REV3_REPEAT_STAGE))
-
-# Repeaters on long nets, for trials only: the stage has not yet routed clean
-# on release 1.3's database, so make rev3 leaves it out. It writes the
-# router's database that the finish reads, so a trial takes a build folder of
-# its own: make rev3 REV3_REPEAT=1 REV3=build/rev3-repeat
-REV3_REPEAT ?=
-REV3_REPEAT_STAGE = REPEAT_INPUTS="$(addprefix $(REV3_ROOT)/flow/,eco_repeaters.tcl eco_extract.tcl eco_procs.tcl route_layers.tcl)" \
+	REPEAT_INPUTS="$(addprefix $(REV3_ROOT)/flow/,eco_repeaters.tcl eco_extract.tcl eco_procs.tcl route_layers.tcl)" \
 	REPEAT_RUN="run RUN_SCRIPT=$(REV3_ROOT)/flow/eco_repeaters.tcl RUN_LOG_NAME_STEM=5_4_repeat PUW_REPEAT_DB=5_4_power.odb"
 
 # Patched sources
