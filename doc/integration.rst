@@ -3,7 +3,7 @@ Bhiwandi-PUW integration notes
 
 ``puw_engine`` is one pileup-weighting engine, and the correlator die places twelve copies, one per detector region. Each copy is a hard block of 205.362 x 136.890 um with its own clock tree, power grid and scan chains. These notes give what the die needs to place, wire, time, test and power it. The ports and their behaviour are specified in the Bhiwandi-PUW interface document, and the function and floorplan in the Bhiwandi-PUW plan.
 
-Every figure names the run that made it. Run clean-4 is the last routed database that went through the whole sign-off run (verdict SIGNOFF FAIL, clock slew at TT on one leaf net, see the README), with the grid that passes the IR limit at the worst bump offset; its power, IR and keep-out figures are given here, and ``make signoff`` built the views from it. The port timing and model tables come from release 1.2's final database of run clean-8 and its views (run views-3, built by ``make signoff`` and compared by ``make model-compare``); the table of clock arrivals from the pin comes from run clean-2 and its views (run views-2) on the old grid, and was not measured again; the pin positions, the clock insertion from the pin and the scan chains come from run whole-1, whose views run views-1 built and checked. The RTL is the same in all of them; the pin and chain figures were not compared between these runs.
+Every figure names the run that made it. Run clean-4 is a routed database that went through the whole sign-off run (verdict SIGNOFF FAIL, clock slew at TT on one leaf net), with the grid that passes the IR limit at the worst bump offset; its power, IR and keep-out figures are given here, and ``make signoff`` built the views from it. The port timing and model tables come from release 1.3's final database of run rev3-2 and its views (run views-5, built by ``make views`` with release 1.3's constraints and compared by ``make model-compare``). The table of clock arrivals from the pin comes from run clean-2 and its views (run views-2) on the old grid, and was not measured again. The pin positions and the clock insertion from the pin come from run whole-1, whose views run views-1 built and checked, and the scan chains from our scan check of run rev3-2. Runs whole-1, clean-2 and clean-4 built release 1.0's RTL, and release 1.3's RTL is release 1.1's with the mends that section Errata of releases 1.0 to 1.2 describes. The pin figures were not compared between these runs.
 
 Views
 -----
@@ -27,39 +27,39 @@ constraints              ``puw_engine_func.sdc``,          each mode's constrain
 
 Each Liberty model is written in a session that loads its own corner only. It is made from the functional constraints with ``set_driving_cell`` taken out, because the model generator would count the driver into every arc and the die's timer adds its own. The kit has one set of extraction rules, so the two SPEF files hold the same parasitics under each corner's name. The mode SDC files give port delays against the clock pin of one register inside the block, which is how the specification's budgets count from the mean clock arrival. They serve flat timing of the die with the block's netlist and SPEF, and mean nothing to a timer that sees only the model.
 
-The abstract obstructs M1 to M7 over the whole block, except that M1 to M4 are left open over the keep-out, which holds no shape of the block on those layers. M8 and M9 carry no obstruction. Their straps are the VDD and VSS pins: 22 of each rail on M8 and 25 of each on M9.
+The abstract obstructs M1 to M7 over the whole block, except that M1 to M4 are left open over the keep-out, which holds no shape of the block on those layers. M8 and M9 carry no obstruction. Their straps are the VDD and VSS pins: 22 of each rail on M8, and 33 VDD and 34 VSS straps on M9 (release 1.3's abstract, run views-5).
 
 How far the model can be trusted
 --------------------------------
 
-``make model-compare`` times the two models in a one-instance wrapper and the routed block on its netlist and SPEF, under the same conditions: a ``BUFx2_ASAP7_75t_L`` driver on every data input, 10 fF on every output, zero port delays, and no driver or uncertainty on the clocks. A figure is then the port's own requirement against the clock edge at the ``clk`` or ``reg_clk`` pin. For an input, setup is how long before the edge the data must be stable and hold is how long after. For an output, latest and earliest are the clock-to-output times. The tables give the worst port of each interface, for the model, for the block with nominal delays, and for the block with the 5% derates of the mode files (10% on the SRAMs), all in ps (run views-3: ``make views`` and ``make model-compare`` on release 1.2's final database of run clean-8).
+``make model-compare`` times the two models in a one-instance wrapper and the routed block on its netlist and SPEF, under the same conditions: a ``BUFx2_ASAP7_75t_L`` driver on every data input, 10 fF on every output, zero port delays, and no driver or uncertainty on the clocks. A figure is then the port's own requirement against the clock edge at the ``clk`` or ``reg_clk`` pin. For an input, setup is how long before the edge the data must be stable and hold is how long after. For an output, latest and earliest are the clock-to-output times. The tables give the worst port of each interface, for the model, for the block with nominal delays, and for the block with the 5% derates of the mode files (10% on the SRAMs), all in ps (run views-5: ``make views`` with release 1.3's constraints and ``make model-compare`` on release 1.3's final database of run rev3-2).
 
 At SS:
 
 ============================  ========  =======  ==============  ==============
 interface                     figure    model    block, nominal  block, 5% OCV
 ============================  ========  =======  ==============  ==============
-``ch_*`` in                   setup     39.2     42.8            62.5
-``ch_*`` in                   hold      252.3    249.2           275.3
-``nu_*`` in                   setup     -73.1    -69.3           -36.7
-``nu_*`` in                   hold      265.8    263.0           288.4
-``wt_ready``                  setup     -53.4    -50.3           -17.1
-``wt_ready``                  hold      252.3    249.1           276.2
-``rst_n``                     setup     -252.2   -246.4          -221.5
-``reg_*`` in                  setup     220.1    223.1           238.7
-``reg_*`` in                  hold      6.3      4.1             10.0
-``reg_rst_n``                 setup     25.3     29.1            35.7
-``reg_rst_n``                 hold      4.1      1.4             8.3
-``ch_ready``, ``nu_ready``    latest    781.7    754.5           792.2
-``ch_ready``, ``nu_ready``    earliest  768.7    536.6           509.8
-``wt_*`` out                  latest    587.8    560.8           588.8
-``wt_*`` out                  earliest  533.1    491.5           466.9
-``reg_*`` out                 latest    239.4    212.5           223.1
-``reg_*`` out                 earliest  200.2    169.2           160.7
-``scan_in``                   setup     71.8     76.7            84.4
-``scan_in``                   hold      283.2    280.0           305.1
-``scan_out``                  latest    702.5    668.6           702.1
-``scan_out``                  earliest  321.3    284.2           270.0
+``ch_*`` in                   setup     53.4     56.4            74.0
+``ch_*`` in                   hold      262.4    258.9           283.7
+``nu_*`` in                   setup     -129.4   -125.8          -98.0
+``nu_*`` in                   hold      260.9    258.2           283.4
+``wt_ready``                  setup     -22.1    -18.3           16.4
+``wt_ready``                  hold      212.2    209.1           238.1
+``rst_n``                     setup     -246.5   -242.9          -220.8
+``reg_*`` in                  setup     300.2    303.9           323.5
+``reg_*`` in                  hold      2.5      0.4             6.4
+``reg_rst_n``                 setup     24.2     27.9            34.4
+``reg_rst_n``                 hold      4.6      2.1             8.9
+``ch_ready``, ``nu_ready``    latest    728.0    704.4           739.7
+``ch_ready``, ``nu_ready``    earliest  687.5    506.1           480.8
+``wt_*`` out                  latest    664.9    636.7           668.6
+``wt_*`` out                  earliest  534.7    491.5           466.9
+``reg_*`` out                 latest    236.7    209.8           220.2
+``reg_*`` out                 earliest  204.5    173.2           164.5
+``scan_in``                   setup     98.1     102.6           111.5
+``scan_in``                   hold      301.8    298.8           322.4
+``scan_out``                  latest    722.6    688.7           723.2
+``scan_out``                  earliest  312.9    276.0           262.2
 ============================  ========  =======  ==============  ==============
 
 At FF:
@@ -67,33 +67,33 @@ At FF:
 ============================  ========  =======  ==============  ==============
 interface                     figure    model    block, nominal  block, 5% OCV
 ============================  ========  =======  ==============  ==============
-``ch_*`` in                   setup     0.3      2.1             12.3
-``ch_*`` in                   hold      177.4    176.0           191.6
-``nu_*`` in                   setup     -74.8    -72.9           -54.6
-``nu_*`` in                   hold      175.0    173.6           188.1
-``wt_ready``                  setup     -52.4    -50.8           -31.2
-``wt_ready``                  hold      166.8    165.5           181.0
-``rst_n``                     setup     -158.6   -160.9          -146.3
-``reg_*`` in                  setup     115.6    116.8           125.5
-``reg_*`` in                  hold      11.0     9.9             13.3
-``reg_rst_n``                 setup     5.6      7.2             11.0
-``reg_rst_n``                 hold      11.5     10.2            13.9
-``ch_ready``, ``nu_ready``    latest    438.0    426.2           447.5
-``ch_ready``, ``nu_ready``    earliest  428.9    308.1           292.6
-``wt_*`` out                  latest    335.7    323.2           339.4
-``wt_*`` out                  earliest  310.3    289.6           275.1
-``reg_*`` out                 latest    125.2    112.8           118.4
-``reg_*`` out                 earliest  109.9    94.0            89.3
-``scan_in``                   setup     32.8     34.7            39.0
-``scan_in``                   hold      178.6    176.9           192.1
-``scan_out``                  latest    400.1    386.6           405.9
-``scan_out``                  earliest  171.6    153.2           145.6
+``ch_*`` in                   setup     13.3     14.7            24.9
+``ch_*`` in                   hold      173.1    171.4           185.8
+``nu_*`` in                   setup     -96.2    -94.3           -78.5
+``nu_*`` in                   hold      172.5    171.1           185.4
+``wt_ready``                  setup     -42.7    -41.1           -21.7
+``wt_ready``                  hold      160.3    159.0           175.3
+``rst_n``                     setup     -153.3   -151.8          -138.7
+``reg_*`` in                  setup     157.0    158.5           169.3
+``reg_*`` in                  hold      9.3      8.2             11.5
+``reg_rst_n``                 setup     5.8      7.3             11.0
+``reg_rst_n``                 hold      11.1     9.8             13.4
+``ch_ready``, ``nu_ready``    latest    410.7    398.6           418.5
+``ch_ready``, ``nu_ready``    earliest  388.1    289.2           274.7
+``wt_*`` out                  latest    362.9    350.2           367.7
+``wt_*`` out                  earliest  313.0    291.4           276.8
+``reg_*`` out                 latest    124.1    111.7           117.3
+``reg_*`` out                 earliest  112.2    96.2            91.4
+``scan_in``                   setup     39.0     40.9            45.4
+``scan_in``                   hold      182.5    181.0           195.0
+``scan_out``                  latest    424.3    411.0           431.5
+``scan_out``                  earliest  165.1    147.3           139.9
 ============================  ========  =======  ==============  ==============
 
-With nominal delays the model's input checks are within 6 ps of the block at every port at SS and within 3 ps at FF, scan inputs included. The model was made with an ideal input transition, so it asks up to 6 ps less setup than the block. The exception is ``rst_n`` at FF, where it asks 2.3 ps more. At every input the model asks 1 to 4 ps more hold than the block. The latest clock-to-output is 26 to 27 ps pessimistic at SS and about 12 ps at FF, and on ``scan_out`` 34 to 36 ps and 13 to 14 ps. The die's derates do reach the model's clock-to-output arcs, and with the 5% derates on both sides the model stays pessimistic there by about the same amounts. Release 1.2's clock insertion is about 75 ps longer than release 1.0's at SS (the designed tree pads every region to the deepest subtree), so against the edge at the ``clk`` pin its inputs ask about 100 ps more hold and less setup than run views-2 gave; against the mean clock arrival, which the budgets use, the slack at the ports is in the last table below. Three things need care when the die is timed with the model:
+With nominal delays the model's input checks are within 5.3 ps of the block at every port at SS and within 2.4 ps at FF, scan inputs included. The model was made with an ideal input transition, so it asks less setup than the block at every input, by 3.0 to 4.9 ps at SS and 1.2 to 2.4 ps at FF. It asks more hold than the block at every input, by 2.1 to 5.3 ps at SS and 1.1 to 2.2 ps at FF. The latest clock-to-output is 22.8 to 28.2 ps pessimistic at SS and 11.6 to 12.7 ps at FF, and on ``scan_out`` 33.8 to 36.0 ps and 13.1 to 15.2 ps. The die's derates do reach the model's clock-to-output arcs, and with the 5% derates on both sides the model stays pessimistic there by about the same amounts (24.0 to 29.6 ps at SS and 12.2 to 13.4 ps at FF, and 35.5 to 37.8 ps and 13.8 to 15.9 ps on ``scan_out``). Release 1.3's clock insertion is about 9 ps shorter than release 1.2's at SS, with a mean ``clk`` arrival of 382 ps against 391 ps (sign-off, runs rev3-2 and clean-8). Release 1.3 is a new layout, though, and against the edge at the clock pins some of its worst-port figures differ from release 1.2's of run views-3 by far more than that. At SS the block asks 80.8 ps more setup on ``reg_*`` and 56.5 ps less on ``nu_*``, for example. Against the mean clock arrival, which the budgets use, the slack at the ports is in the last table below. Three things need care when the die is timed with the model:
 
-- The model holds no on-chip variation of its own. With the 5% derates the block needs up to 36 ps more setup and 24 ps more hold at its inputs than the model states at SS, and 21 and 15 ps at FF, the largest each time on ``wt_ready`` or ``nu_*``. The die's derate does not reach inside the model's check arcs, so these amounts must be added as margin at the block's inputs.
-- The model gives only the latest clock-to-output, which it uses for the earliest as well. The block's outputs can change up to 232 ps earlier than the model says at SS (``nu_ready``) and 121 ps earlier at FF. On the other outputs the error is up to 42 ps at SS and 21 ps at FF. Hold at the die's registers behind ``puw_engine`` must be checked against the block's earliest column, or on the block's netlist.
+- The model holds no on-chip variation of its own. With the 5% derates the block needs up to 38.3 ps more setup and 25.8 ps more hold at its inputs than the model states at SS, and 21.0 and 15.7 ps at FF. The largest is on ``wt_ready`` each time except hold at FF, where ``scan_in`` needs 15.7 ps and ``wt_ready`` 14.9 ps. The die's derate does not reach inside the model's check arcs, so these amounts must be added as margin at the block's inputs.
+- The model gives only the latest clock-to-output, which it uses for the earliest as well. The block's outputs can change up to 184.8 ps earlier than the model says at SS (``ch_ready``) and 98.9 ps earlier at FF (``nu_ready``). On ``wt_*`` and ``reg_*`` the error is up to 48.0 ps at SS and 23.7 ps at FF, and on ``scan_out`` up to 56.7 ps and 29.3 ps. Hold at the die's registers behind ``puw_engine`` must be checked against the block's earliest column, or on the block's netlist.
 - ``rst_n`` has a setup arc and no hold arc, as the mode files give it no hold check (it only reaches the reset synchronizer).
 
 Pins
@@ -126,7 +126,7 @@ Clocks
 
 ``clk`` runs at 0.998 ns with 30 ps of setup and 8 ps of hold uncertainty. ``reg_clk`` runs at 10 ns and has no phase relation to ``clk``. Port budgets count from the mean clock arrival at the block's registers, so the die's tree should balance to that arrival and not to the pin.
 
-On the routed block of release 1.2 (sign-off, run clean-8) the mean arrival of ``clk`` at the registers is 391 ps at SS, 292 ps at TT and 236 ps at FF, against 313, 228 and 180 ps on release 1.0's database of run clean-2, since the designed tree pads every region to the deepest subtree. ``reg_clk`` arrives 71, 52 and 41 ps after its source (75, 55 and 43 ps in run clean-2). The die's tree must balance to release 1.2's arrival when release 1.2 replaces release 1.1. No register on a port path is more than 47 ps from the mean arrival of its clock. These sign-off figures include the ``BUFx2_ASAP7_75t_L`` that the specification puts in front of every input, clocks included, which is slow into the 16 to 17 fF that the ``clk`` pin presents. From an ideal edge at the pin, run views-1 measured the figures below on the database of run whole-1, whose sign-off arrivals were 320 and 184 ps for ``clk`` and 76 and 44 ps for ``reg_clk`` at SS and FF. They have not been taken from run views-2 or views-3, so they describe neither the database of run clean-2 nor release 1.2's.
+On the routed block of release 1.3 (sign-off, run rev3-2) the mean arrival of ``clk`` at the registers is 382 ps at SS, 285 ps at TT and 230 ps at FF. That is 6 to 9 ps earlier than on release 1.2's database of run clean-8 (391, 292 and 236 ps) and still later than on release 1.0's database of run clean-2 (313, 228 and 180 ps), since the designed tree of releases 1.2 and 1.3 pads every region to the deepest subtree. ``reg_clk`` arrives 72, 53 and 42 ps after its source (71, 52 and 41 ps in run clean-8, and 75, 55 and 43 ps in run clean-2). The die's tree must balance to release 1.3's arrival when release 1.3 replaces release 1.2. No register on a port path is more than 37 ps from the mean arrival of its clock (run rev3-2). These sign-off figures include the ``BUFx2_ASAP7_75t_L`` that the specification puts in front of every input, clocks included, which is slow into the 16 to 17 fF that the ``clk`` pin presents. From an ideal edge at the pin, run views-1 measured the figures below on the database of run whole-1, whose sign-off arrivals were 320 and 184 ps for ``clk`` and 76 and 44 ps for ``reg_clk`` at SS and FF. They have not been taken from runs views-2 to views-5, so they describe neither the database of run clean-2 nor those of releases 1.2 and 1.3.
 
 =============  ======  ============================  =========================  ===========================
 clock          corner  mean arrival, sign-off        mean arrival from the pin  insertion from the pin,
@@ -154,25 +154,25 @@ interface                           budget    clock
 ``scan_*``                          4 ns      both clocks, in scan shift
 ==================================  ========  ==============================
 
-A budget is the part of the period that the die takes outside the block, counted from the mean clock arrival at the block's registers. Every input is timed with a ``BUFx2_ASAP7_75t_L`` driver and every output with 10 fF, and the minimum delay outside is 0 in both directions. The slack that is left at the ports in mode func, with the mode file's derates and uncertainty as sign-off reads them, is (ps, run views-3 on release 1.2's database of run clean-8):
+A budget is the part of the period that the die takes outside the block, counted from the mean clock arrival at the block's registers. Every input is timed with a ``BUFx2_ASAP7_75t_L`` driver and every output with 10 fF, and the minimum delay outside is 0 in both directions. The slack that is left at the ports in mode func, with the mode file's derates and uncertainty as sign-off reads them, is (ps, run views-5 on release 1.3's database of run rev3-2):
 
 ============================  ===========  ==========  ==========
 interface                     setup, SS    hold, SS    hold, FF
 ============================  ===========  ==========  ==========
-``ch_*`` in                   44.2         72.0        16.2
-``nu_*`` in                   143.4        58.9        19.7
-``wt_ready``                  173.8        71.1        26.8
-``rst_n``                     441.4        -           -
-``reg_*`` in                  4667.3       31.8        10.1
-``reg_rst_n``                 4870.3       33.5        9.4
-``ch_ready``, ``nu_ready``    135.0        144.4       67.9
-``wt_*`` out                  388.4        101.5       50.4
-``reg_*`` out                 4808.3       100.3       48.8
-``scan_in``                   305.1        42.2        15.7
-``scan_out``                  275.9        131.1       59.5
+``ch_*`` in                   40.0         53.5        16.3
+``nu_*`` in                   211.9        53.8        16.7
+``wt_ready``                  147.5        99.1        26.8
+``rst_n``                     473.0        -           -
+``reg_*`` in                  4582.1       35.4        12.0
+``reg_rst_n``                 4871.3       32.9        10.0
+``ch_ready``, ``nu_ready``    180.3        125.5       55.7
+``wt_*`` out                  301.4        111.6       57.8
+``reg_*`` out                 4811.4       104.0       50.8
+``scan_in``                   331.7        14.8        7.1
+``scan_out``                  247.6        139.8       62.8
 ============================  ===========  ==========  ==========
 
-Hold is tightest at FF on the register-port inputs (9.4 ps on ``reg_rst_n``, 10.1 ps on the others), then on ``scan_in`` (15.7 ps) and the core inputs (16.2 ps on ``ch_*``, 19.7 ps on ``nu_*`` and 26.8 ps on ``wt_ready``). A die path that reaches an input earlier than the mean clock arrival at the block's registers by more than these margins fails hold, so the die must not skew its ``clk`` late at a copy against the sources of its inputs. ``scan_in`` is timed here at the core period with ``scan_en`` low. In scan shift it has 4 ns. In scan shift, release 1.3 times ``scan_en`` against ``clk`` with its 4 ns budget and bounds its paths to the ``reg_clk`` chain by one shift period: 2,705 ps of setup at SS (to ``output_layer/product[1][3]``; 3,196 ps to the ``reg_clk`` flip-flops) and 10.5 ps of hold at FF (to ``u_intake/word_eta[0]``), by an OpenSTA session on release 1.3's final database with its scan-shift constraints and extraction (run scan-en-1). Releases 1.0 to 1.2 hold ``scan_en`` by case analysis in every mode, so it is not timed there.
+Hold is tightest at FF on ``scan_in`` (7.1 ps), then on the register-port inputs (10.0 ps on ``reg_rst_n``, 12.0 ps on the others) and the core inputs (16.3 ps on ``ch_*``, 16.7 ps on ``nu_*`` and 26.8 ps on ``wt_ready``). At SS too, ``scan_in`` has the least hold slack (14.8 ps). A die path that reaches an input earlier than the mean clock arrival at the block's registers by more than these margins fails hold, so the die must not skew its ``clk`` late at a copy against the sources of its inputs. ``scan_in`` is timed here at the core period with ``scan_en`` low. In scan shift it has 4 ns. In scan shift, release 1.3 times ``scan_en`` against ``clk`` with its 4 ns budget and bounds its paths to the ``reg_clk`` chain by one shift period: 2,705 ps of setup at SS (to ``output_layer/product[1][3]``; 3,196 ps to the ``reg_clk`` flip-flops) and 10.5 ps of hold at FF (to ``u_intake/word_eta[0]``), by an OpenSTA session with release 1.3's scan-shift constraints and extraction on run rev3-1's database, before the layout's last route (run scan-en-1). These figures were not measured again on the database of run rev3-2, whose scan-shift slack passes in sign-off. Releases 1.0 to 1.2 hold ``scan_en`` by case analysis in every mode, so it is not timed there.
 
 Resets
 ------
@@ -226,16 +226,16 @@ Weights can be swapped in operation the same way, into the idle set, followed by
 Scan
 ----
 
-With ``test_mode`` high the reset synchronizers are bypassed, and ``scan_en`` high opens every clock gate and selects the scan input of every flip-flop on a chain. In shift both clocks run at 10 ns with 4 ns of budget each way on the scan ports. Memory BIST is run through the register port, not through scan. The chains, as traced in the final netlist of run whole-1:
+With ``test_mode`` high the reset synchronizers are bypassed, and ``scan_en`` high opens every clock gate and selects the scan input of every flip-flop on a chain. In shift both clocks run at 10 ns with 4 ns of budget each way on the scan ports. Memory BIST is run through the register port, not through scan. The chains, as traced in release 1.3's final netlist by our scan check (run rev3-2):
 
 =========  ============  ==========  ===============================
 chains     clock         length      output against input
 =========  ============  ==========  ===============================
-0 to 14    ``clk``       527 or 528  inverted on chains 0, 2 ... 12
+0 to 14    ``clk``       528 or 529  inverted on chains 3, 7, 11, 14
 15         ``reg_clk``   81          inverted
 =========  ============  ==========  ===============================
 
-Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and no chain changes clock. The even chains 0 to 12 hold 527 flip-flops and the others 528, 7,994 in all. Synchronizer stages and reset synchronizers are not on a chain.
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and no chain changes clock. Chains 3, 7, 11 and 14 hold 529 flip-flops and the others 528, 8,005 in all. Synchronizer stages and reset synchronizers are not on a chain.
 
 Power
 -----

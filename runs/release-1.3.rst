@@ -39,7 +39,17 @@ the session:
   constraints, run views-4) and ``make model-compare`` on them, which
   passed. The views' scan-shift SDC is the first form of the constraints.
 
-Stage times (seconds): synthesis 425, floorplan 216, placement 582,
+Run rev3-2, in a later session on the same machine and build folder: three
+more runs of the repeater stage (rev3-repeat-7 to -9, section The repeater
+on net11370), the last of them as part of ``make rev3`` of commit facb8fd
+(4,263 s for the stage, then the finish, 582 s), on the stages of run
+rev3-1, whose inputs had not changed. Then the whole run (``signoff run
+signoff/puw_engine_rev3.toml -j 10 --record``) with our checks and release
+1.3's views beside it (run views-5, ``make views`` and ``make
+model-compare``, which passed; the integration notes' port tables come from
+them), and a CI replica of commit facb8fd (run ci-12).
+
+Stage times of run rev3-1 (seconds): synthesis 425, floorplan 216, placement 582,
 legalization 417, tree 1,636 (the third start), global route 857, detailed
 route 4,224, ECO 458, leakage recovery 250, finish 660 (2 h 42 min). The
 detailed route ran beside sign-off probes and took 4,224 s against release
@@ -49,47 +59,75 @@ release 1.3's tree, took 4,528 s.
 Verdict
 -------
 
+Run rev3-1, before the repeater stage:
+
 .. code-block:: text
 
    SIGNOFF OPEN puw_engine_rev3 (not signed off): 28 passed; open: electrical; not applicable: antenna, rebuilt, levels, faults, record
    OPEN  electrical   10 of 19 items passed
          fail slew/func/SS: 2 pins over; worst u_bank_7/_288_/A2 0.3483 ns (at most 0.32), u_bank_6/_288_/A2 0.3479 ns (at most 0.32)
 
-The same two pins are over at TT (333 ps) and FF (326 ps) and in every
+The same two pins were over at TT (333 ps) and FF (326 ps) and in every
 mode. They are loads of one net, net11370, which runs from one BUFx5
 driver to five bank wrappers across the bank rows. The flow's ECO stage had
 already moved the driver to SLVT (its log: 2 pins over Liberty's 320 ps
 after the flavour swaps), and the slew at the driver is 99 ps, so the wire
-sets it. The mend, a repeater near the far banks with an incremental route
-on the routed database, has not yet routed clean (section The repeater on
-net11370), so release 1.3 is not signed off and no release run was made.
+sets it (section The repeater on net11370).
 
-=============================  =========================  =========================
-figure                         release 1.2 (clean-8)      release 1.3 (rev3-1)
-=============================  =========================  =========================
-setup, SS                      +12.4 ps                   +14.1 ps
-hold, FF                       +5.8 ps                    +4.2 ps
-clock slew, TT                 42.3 ps                    44.3 ps
-sign-off skew                  29.0 ps                    54.7 ps
-skew, own check, SS/TT/FF      47.8 / 40.7 / 42.9 ps      72.8 / 65.2 / 65.0 ps
-port skew                      11.5 ps                    36.8 ps
-mean clock arrival, SS         391 ps                     383 ps
-IR drop VDD, VSS               2.31%, 1.22%               2.30%, 1.28% (our map)
-power, TT (sign-off)           118.95 mW                  118.73 mW
-clock power (sign-off)         6.68 mW                    6.58 mW
-cell area                      10,274.5 um2               10,282.7 um2
-placed cells                   78,516                     78,676
-SLVT share                     3.08%                      2.62%
-virus to workload              1.745                      1.729
-scan                           16 chains, longest 529     16 chains, longest 529
-frozen                         against release 1.1: pass  against release 1.2: pass
-=============================  =========================  =========================
+Run rev3-2, on the database of ``make rev3`` with the repeater stage
+(``signoff run signoff/puw_engine_rev3.toml -j 10 --record``, 1,627 s):
 
+.. code-block:: text
+
+   SIGNOFF FAIL puw_engine_rev3 (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
+   FAIL  electrical   19 of 20 items passed, 490 s
+         fail pending/slew/*: nothing fails under the pending row puw_engine_rev3:electrical:slew/*: remove the row
+
+Every slew item passed; the one failure is the pending row of the slew,
+which had nothing left to judge. The row was taken out of
+``signoff/pending`` and the release run was made on the same build:
+
+.. code-block:: text
+
+   signoff run signoff/puw_engine_rev3.toml --release -j 10 (1,747 s)
+   PASS  electrical   19 of 19 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS puw_engine_rev3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.3 is made. It replaces release 1.2 in the same outline and pins,
+with the clock arrival that the integration notes give.
+
+=============================  =========================  =========================  =========================
+figure                         release 1.2 (clean-8)      release 1.3 (rev3-1)       release 1.3 (rev3-2)
+=============================  =========================  =========================  =========================
+setup, SS                      +12.4 ps                   +14.1 ps                   +14.1 ps
+hold, FF                       +5.8 ps                    +4.2 ps                    +4.4 ps
+worst load slew, SS            under 320 ps               348.3 ps                   under 320 ps (302.4 ps)
+clock slew, TT                 42.3 ps                    44.3 ps                    41.7 ps
+sign-off skew                  29.0 ps                    54.7 ps                    55.4 ps
+skew, own check, SS/TT/FF      47.8 / 40.7 / 42.9 ps      72.8 / 65.2 / 65.0 ps      73.6 / 65.7 / 65.0 ps
+port skew                      11.5 ps                    36.8 ps                    36.9 ps
+mean clock arrival, SS         391 ps                     383 ps                     382 ps
+IR drop VDD, VSS               2.31%, 1.22%               2.30%, 1.28% (our map)     2.30%, 1.28% (our map)
+power, TT (sign-off)           118.95 mW                  118.73 mW                  118.72 mW
+clock power (sign-off)         6.68 mW                    6.58 mW                    6.58 mW
+cell area                      10,274.5 um2               10,282.7 um2               10,282.8 um2
+placed cells                   78,516                     78,676                     78,677
+wire length                    not read here              466,700 um                 466,654 um
+SLVT share                     3.08%                      2.62%                      2.62%
+virus to workload              1.745                      1.729                      1.729
+scan                           16 chains, longest 529     16 chains, longest 529     16 chains, longest 529
+frozen                         against release 1.1: pass  against release 1.2: pass  against release 1.2: pass
+=============================  =========================  =========================  =========================
+
+The worst load slew of run rev3-2 is the stage's own figure (its extraction
+after the route); sign-off's electrical check passed every slew item.
 Release 1.3's virus is not release 1.2's: ``PHI_SHIFT`` 7 is refused, so it
 runs on 64-LSB bins with a cut of 1024, and its power and ratio are not a
 like-for-like comparison. The skew is inside the 80 ps limit but over the
-plan's 50 ps, which release 1.2 met with the same tree script; the cause in
-release 1.3's tree has not been looked into (``signoff/pending``).
+plan's 50 ps, which release 1.2 met with the same tree script (section
+Skew).
 
 The tree stage
 --------------
@@ -144,22 +182,11 @@ The repeater on net11370
 After run rev3-1 we wrote a stage for the routed database
 (``flow/eco_repeaters.tcl``). It finds the signal nets with a load pin over
 300 ps, ranks each net's loads by distance from the driver, and moves the
-loads beyond the widest step in that distance to a new buffer at their
-middle, with an incremental global and detailed route of the two nets. On
-net11370 it moves the four loads of banks 4 to 7, 99 um from the driver, to
-``repeater_0`` (BUFx5, SLVT) at (66.2, 12.8) um. The stage writes the
-database first and then reads its own extraction, which after the second
-run gave:
-
-.. code-block:: text
-
-   REPEAT after: net11370 at 116.1 ps, repeater_net_0 at 32.9 ps
-   REPEAT after: 0 nets with a load pin over 300.0 ps, 0 over 320 ps
-   REPEAT after, slow: setup 14.1 ps, hold 17.0 ps
-   REPEAT after, fast: setup 251.1 ps, hold 4.2 ps
-
-The slew is mended, but the detailed router never finished clean, so the
-stage stops on any violation it leaves and ``make rev3`` does not run it.
+loads beyond the widest step in that distance to a new buffer. On net11370
+those are the four loads of banks 4 to 7, 99 um from the driver, in three
+channels between the bank macros, which the old route reached below and
+above the macros. Its first six forms put the buffer at the loads' middle
+and routed the two nets incrementally, and the router never ended clean:
 
 ==============  ================================================  ==========
 run             route of the two nets                              violations
@@ -170,38 +197,55 @@ rev3-repeat-3   M2 to M6                                           53
 rev3-repeat-4   M2 to M6, guides widened by three GCells           55
 rev3-repeat-5   M2 to M6, the old net's guides as its corridor     27
 rev3-repeat-6   as rev3-repeat-5, repeater above the bank macros   28
+rev3-repeat-7   cut at the route's branch, own parts as guides     8
+rev3-repeat-8   as -7, guides one GCell wider, two rip-up rounds   17, 17
+rev3-repeat-9   as -8, the whole design routed again               0
 ==============  ================================================  ==========
 
-- Every run stopped once in its first iteration with DRT-1231 on the scan
-  enable pin of ``u_frontend/g_lane[4].u_lane/phi_shifted[6]``, a flip-flop
-  that no edit touched. The stage then takes the wires off that pin's net
-  and routes again in the same session, which ran through each time.
+- Every incremental run stopped once in its first iteration with DRT-1231
+  on the scan enable pin of ``u_frontend/g_lane[4].u_lane/phi_shifted[6]``,
+  a flip-flop that no edit touched. The stage then takes the wires off that
+  pin's net and routes again in the same session, which ran through each
+  time.
 - In run rev3-repeat-2 the incremental route gave net11370's 100 um run one
   GCell column on M7, which is four-fifths supply straps in the core, and
-  181 of the 200 violations lay along it. That run's stage did not yet count
-  violations, so the finish ran on it; nothing was signed off from it.
-- On M2 to M6 the new run shorted with other nets and a clock trunk along
-  its column, and widened guides did not move it.
-- With the old net's corridor, the run itself routed clean. The 27
-  violations left are shorts of ``repeater_net_0`` on M4 to M6 with the
-  supply rails and with the obstructions of the macros of banks 5 and 6 at
-  y = 13.34 um, the edge of the bank row, and eight on net11370 near the
-  loads of banks 0 and 4. The shorts with the rails and macros were at the
-  same places in every run that got that far, so they come from reaching
-  those pins on this database, which the router did not resolve in 64
-  iterations.
-- Run rev3-repeat-6 moved the repeater out of the channel between the
-  macros of banks 5 and 6 to 2 um above the bank macros, (66.2, 37.7) um,
-  on a copy of the build. It left the same 27 shorts and one more beside
-  the repeater, so where the repeater stands is not the cause. The shorts
-  are M4 pieces of the repeater's net at y = 13.34 um inside the spans of
-  the bank 5 and bank 6 macros, which the router laid in every run whatever
-  its guides. That change was not kept; the committed stage is run
-  rev3-repeat-5's.
+  181 of the 200 violations lay along it. On M2 to M6 the new run shorted
+  with other nets and a clock trunk along its column, and widened guides
+  did not move it.
+- With a buffer at the loads' middle the repeater's net had to join three
+  channels, and in runs rev3-repeat-3 to -6 the router laid M4 pieces of it
+  at y = 13.34 um across the spans of the bank 5 and bank 6 macros, shorting
+  with their obstructions and the rails, whatever its guides.
+- From run rev3-repeat-7 on, the stage reads the net's routed tree from its
+  wire and puts the buffer where the branch to the far loads leaves the rest
+  of the net: (42.165, 13.596) um, in the channel beside bank 4's load,
+  115 um of wire from the driver (legalised at (42.9, 13.4) um). Each net
+  gets the GCells of its own part of the old route as guides. The shorts
+  across the macros were gone, but 8 violations were left with neighbours
+  at the loads of banks 0, 4 and 6 and on net11370's M5 run. With the
+  guides one GCell wider, 17 were left, and taking the wires off the 179
+  nets within a GCell of them and routing again gave the same 17 (run
+  rev3-repeat-8, stopped before its third round).
+- Run rev3-repeat-9, the committed form (commit facb8fd), takes the wires
+  off every signal and clock net and routes the whole design again from its
+  guides, as the router's stage does: 24,272 violations after the first
+  iteration, 0 after the seventh, in 4,263 s for the stage (61 min of
+  detailed route on 12 threads, 18.4 GB at peak). ``make rev3`` now runs it.
 
-After run rev3-repeat-5 the router's database was restored from the
-leakage recovery's and the finish was made again, so the build's final
-database is run rev3-1's again.
+The stage's own extraction after that route:
+
+.. code-block:: text
+
+   REPEAT after: net11370 at 87.3 ps, repeater_net_0 at 107.6 ps
+   REPEAT after: u_network/mac_array/net11932, worst load pin at 302.4 ps
+   REPEAT after: 1 nets with a load pin over 300.0 ps, 0 over 320 ps
+   REPEAT after, slow: setup 14.1 ps, hold 16.3 ps
+   REPEAT after, fast: setup 250.8 ps, hold 4.4 ps
+
+The new route put one other net, ``u_network/mac_array/net11932``, at
+302.4 ps, under Liberty's 320 ps but over the stage's 300 ps aim; the stage
+acts only on the nets that it found before its route, and this one was not
+one of them.
 
 Skew
 ----
@@ -243,14 +287,23 @@ incremental route of two nets and was not tried.
 What was not run, and what is missed
 ------------------------------------
 
-- A clean route of the slew mend (section The repeater on net11370), and
-  therefore release 1.3's sign-off and release run.
-- The plan's 50 ps skew at release 1.3 (section Skew).
+- ``make rev3`` from an empty build folder in one run: the repeater stage
+  ran on run rev3-1's stages, whose inputs had not changed.
+- The repeater stage routes the whole design again, since an incremental
+  route of the two nets never ended clean in eight forms; the cause of the
+  shorts that it left with neighbours at the loads was not found. The new
+  route moved every net's wires, and the timing and slew figures above are
+  of that route.
+- The plan's 50 ps skew at release 1.3 (section Skew); the skew probe ran
+  on run rev3-1's build, before the whole route again, which moved the
+  figure from 72.8 to 73.6 ps at SS.
+- The scan-en-1 figures (section scan_en) are of run rev3-1's database and
+  were not measured again; sign-off's scan-shift slack passes on rev3-2's.
 - Hold from ``scan_en`` to the ``reg_clk`` flip-flops is not timed in scan
   shift, since the crossing between the two clocks has no hold check. A
   probe that also referenced ``scan_en`` to ``reg_clk`` gave 186 ps of hold
   there at FF on release 1.2's database (run sdc-probe-1's database, by
   OpenSTA).
-- Releases 1.0 and 1.1 were not built or signed off in this session, and
-  ``make signoff`` of all four levels has not run.
+- Releases 1.0 and 1.1 were not built or signed off in these sessions,
+  and ``make signoff`` of all four levels has not run.
 - Release 1.3's views were compared with the block but not read into a die.

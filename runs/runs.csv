@@ -98,3 +98,10 @@ rev3-repeat-4,2026-12-25,06c667e,28,repeater stage with the new nets' guides wid
 rev3-repeat-5,2026-12-25,06c667e,28,repeater stage with the old net's route corridor as guides: 102 then 51 then 27 violations; 27 left (shorts of the repeater's net with the supply rails and two bank macros at the edge of the bank row),,,,,27,,release-1.3.rst
 rev3-repeat-6,2026-12-25,9de2664,28,repeater stage of commit 9de2664 with the repeater moved out of the bank channel to 2 um above the bank macros (66.2 37.7 um) on a copy of the build: 104 then 52 then 28 violations; 28 left (the same shorts of the repeater's net at y 13.34 um plus one beside the repeater); stopped by hand; the change was not kept,,,,,28,,release-1.3.rst
 ci-11,2026-12-25,9de2664,28,CI replica: make test on a clean clone with an empty HOME passes in 1634 s,,,,,,,release-1.3.rst
+rev3-repeat-7,2026-12-25,0b001a8,28,repeater stage cutting net11370 at its route's branch to the four far loads (repeater legalised at 42.9 13.4 um) with the old route's GCells as the two nets' guides and an incremental route: 32 then 22 then 11 then 8 violations; 8 left (shorts and end-of-line misses with neighbours at the loads of banks 0 4 and 6 and on net11370's M5 run),,,,,8,,release-1.3.rst
+rev3-repeat-8,2026-12-25,0b001a8,28,as rev3-repeat-7 with the guides one GCell wider and rounds that take the wires off the nets within a GCell of what is left (179 then 176 nets): 17 then the same 17 violations; stopped by hand before the third round,,,,,17,,release-1.3.rst
+rev3-repeat-9,2026-12-25,facb8fd,28,repeater stage of commit facb8fd in make rev3: the cut of rev3-repeat-8 with every signal and clock net's wires taken off and the whole design routed again from its guides (4263 s): 0 violations; net11370 87.3 ps and the repeater's net 107.6 ps at the worst load; by the stage's extraction setup +14.1 ps SS and hold +4.4 ps FF,14.1,,4.4,,0,,release-1.3.rst
+rev3-2,2026-12-25,facb8fd,28,make rev3 of commit facb8fd on run rev3-1's build (the repeater stage of run rev3-repeat-9 and the finish) and its whole run: signoff --record (SIGNOFF FAIL: 28 passed; failed: electrical only on the pending slew row with nothing under it); our checks pass (skew 73.6/65.7/65.0 ps SS/TT/FF; IR map VDD 16.09 mV and VSS 8.94 mV),14.1,0.0,4.4,0,0,10283,release-1.3.rst
+ci-12,2026-12-25,facb8fd,28,CI replica: make test on a clean clone with an empty HOME passes in 1561 s,,,,,,,release-1.3.rst
+views-5,2026-12-25,facb8fd,28,views of release 1.3 on run rev3-2's database (make views with its database and constraints) and make model-compare on them (exit 0),,,,,,,release-1.3.rst
+release-1.3,2026-12-25,facb8fd,28,signoff run --release of puw_engine_rev3 on the build of rev3-2 with the pending slew row taken out (SIGNOFF PASS: 30 passed),14.1,0.0,4.4,0,0,10283,release-1.3.rst

@@ -46,16 +46,16 @@ puw_engine_rev2,timed_endpoints,51265
 puw_engine_rev2,wire_length_um,456731
 puw_engine_rev3,bench_event_cycles,145
 puw_engine_rev3,bench_latency_cycles,54
-puw_engine_rev3,cell_area_um2,10282.7
+puw_engine_rev3,cell_area_um2,10282.8
 puw_engine_rev3,core_area_um2,26365.8
 puw_engine_rev3,die_area_um2,28112
 puw_engine_rev3,excepted_endpoints,3717
 puw_engine_rev3,exceptions,13
-puw_engine_rev3,hold_slack_ns,0.004184
+puw_engine_rev3,hold_slack_ns,0.004392
 puw_engine_rev3,max_delays_ns,10.998
 puw_engine_rev3,period_ns,0.998
-puw_engine_rev3,power_mw,118.727
-puw_engine_rev3,setup_slack_ns,0.014102
+puw_engine_rev3,power_mw,118.724
+puw_engine_rev3,setup_slack_ns,0.014127
 puw_engine_rev3,synth_cells,79799
 puw_engine_rev3,timed_endpoints,59296
-puw_engine_rev3,wire_length_um,466700
+puw_engine_rev3,wire_length_um,466654

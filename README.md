@@ -6,20 +6,20 @@ Bhiwandi-PUW is a neural pileup-weighting engine for a Level-1 trigger correlato
 
 *Release 1.1 (run clean-7): the eight charged banks in two rows and the queue at the west edge, the weight memory in the east, the frontend (orange) in the west half, the network (blue) around the weight memory, the register file (green) south and west of it. Drawn from the final database by `scripts/unit_picture.py`; the routed picture of each release is in its run record.*
 
-**Status.** SIGNOFF PASS for both levels in run clean-7, `make signoff` of commit 08fd879 (release 1.0's stages built from 1a6a460, whose stage inputs are the same) in a build folder started empty on this 15-core machine (12 threads): release 1.0 (`puw_engine`, 28 passed) and release 1.1 (`puw_engine_eco1`, 29 passed, frozen included), with the views and our own checks passing for both. Release 1.1 is made: `signoff run signoff/puw_engine_eco1.toml --release` on that build ended SIGNOFF PASS, 30 passed (`runs/release-1.1.rst`). Release 1.0 stays as made (`runs/release-1.0.rst`). Both were rebuilt from an empty build folder on a new 15-core machine in run rebuild-1 (`make eco1` of commit 7167918), whose final databases give the skew and power-ratio figures of run clean-7 again (`runs/release-1.1-survey.rst`); sign-off was not run again on that build. Release 1.2 (`puw_engine_rev2`), a new layout of release 1.1's function with a designed clock tree, is signed off: in run clean-8 (a build folder started empty with `make eco1` and `make rev2-grt`, then `make signoff` of commit e529403, whose stage inputs are those of commit 121fa4b) releases 1.0 and 1.1 passed again with their figures of run clean-7, and release 1.2's whole run, which the kernel had stopped for want of memory inside `make signoff`, was made again alone on the same build: SIGNOFF PASS, 29 passed, frozen against release 1.1 included; our checks passed on it once a model of the ICGx2 clock gate was added (`runs/release-1.2.rst`). Release 1.2 is made: `signoff run signoff/puw_engine_rev2.toml --release` on that build ended SIGNOFF PASS, 30 passed, and it is a drop-in replacement for release 1.1 in the same outline and pins, with the longer clock insertion that the integration notes give. Release 1.3 (`puw_engine_rev3`) is laid out from the flow inputs of commit a7ab0cd and its whole run, on the constraints of commit cd5488b, ends SIGNOFF OPEN, 28 passed (run rev3-1): every check passes but electrical, where two load pins of one net are at 348 ps against Liberty's 320 ps slew, so it is not signed off and not released (`runs/release-1.3.rst`, `signoff/pending`). A repeater on that net by a stage on the routed database (`flow/eco_repeaters.tcl`) takes the worst load to 116.1 ps, but in six runs on run rev3-1's build (rev3-repeat-1 to -6, with the stage's script in six forms, the fifth of them committed in 9de2664) the detailed router left 27 to 200 violations, so `make rev3` leaves the stage out and the build's final database is run rev3-1's.
+**Status.** SIGNOFF PASS for both levels in run clean-7, `make signoff` of commit 08fd879 (release 1.0's stages built from 1a6a460, whose stage inputs are the same) in a build folder started empty on this 15-core machine (12 threads): release 1.0 (`puw_engine`, 28 passed) and release 1.1 (`puw_engine_eco1`, 29 passed, frozen included), with the views and our own checks passing for both. Release 1.1 is made: `signoff run signoff/puw_engine_eco1.toml --release` on that build ended SIGNOFF PASS, 30 passed (`runs/release-1.1.rst`). Release 1.0 stays as made (`runs/release-1.0.rst`). Both were rebuilt from an empty build folder on a new 15-core machine in run rebuild-1 (`make eco1` of commit 7167918), whose final databases give the skew and power-ratio figures of run clean-7 again (`runs/release-1.1-survey.rst`); sign-off was not run again on that build. Release 1.2 (`puw_engine_rev2`), a new layout of release 1.1's function with a designed clock tree, is signed off: in run clean-8 (a build folder started empty with `make eco1` and `make rev2-grt`, then `make signoff` of commit e529403, whose stage inputs are those of commit 121fa4b) releases 1.0 and 1.1 passed again with their figures of run clean-7, and release 1.2's whole run, which the kernel had stopped for want of memory inside `make signoff`, was made again alone on the same build: SIGNOFF PASS, 29 passed, frozen against release 1.1 included; our checks passed on it once a model of the ICGx2 clock gate was added (`runs/release-1.2.rst`). Release 1.2 is made: `signoff run signoff/puw_engine_rev2.toml --release` on that build ended SIGNOFF PASS, 30 passed, and it is a drop-in replacement for release 1.1 in the same outline and pins, with the longer clock insertion that the integration notes give. Release 1.3 (`puw_engine_rev3`) is laid out by `make rev3` from the flow inputs of commit facb8fd: run rev3-1's stages (flow inputs of commit a7ab0cd, unchanged since) and the repeater stage that commit facb8fd adds, which cuts net11370 at its route's branch to its far loads and routes the whole design again (run rev3-repeat-9). Its whole run with `--record` on that build (run rev3-2) failed only on the pending row of the slew that the stage mends, which has nothing left to judge; with the row taken out, the release run `signoff run signoff/puw_engine_rev3.toml --release` on the same build ended SIGNOFF PASS, 30 passed, frozen against release 1.2 included, so release 1.3 is made and replaces release 1.2 in the same outline and pins (`runs/release-1.3.rst`).
 
 ## Targets and results
 
-Figures name the run that made them. Runs are recorded in `runs/` (table `runs/runs.csv`). Run clean-7 is `make signoff` in this repository's build folder started empty on a 15-core machine: release 1.0's stages from commit 1a6a460, whose stage inputs are those of release 1.0, and the ECO level from commit 08fd879. Run clean-8 is the same for all three levels, begun with `make eco1` and `make rev2-grt` and finished by `make signoff` of commit e529403 (`runs/release-1.2.rst`). Run rev3-1 is release 1.2's and release 1.3's flows from a build folder started empty in this session (`make rev2`, then `make rev3`, one detailed route at a time), with release 1.3's whole sign-off run on that build (`runs/release-1.3.rst`). Timing and power figures rest on the SRAMs' typical-only views and are estimates.
+Figures name the run that made them. Runs are recorded in `runs/` (table `runs/runs.csv`). Run clean-7 is `make signoff` in this repository's build folder started empty on a 15-core machine: release 1.0's stages from commit 1a6a460, whose stage inputs are those of release 1.0, and the ECO level from commit 08fd879. Run clean-8 is the same for all three levels, begun with `make eco1` and `make rev2-grt` and finished by `make signoff` of commit e529403 (`runs/release-1.2.rst`). Run rev3-1 is release 1.2's and release 1.3's flows from a build folder started empty (`make rev2`, then `make rev3`, one detailed route at a time), with release 1.3's whole sign-off run on that build; run rev3-2 is `make rev3` of commit facb8fd on that build, which ran the repeater stage and the finish, with release 1.3's whole run and release run (`runs/release-1.3.rst`). Timing and power figures rest on the SRAMs' typical-only views and are estimates.
 
-| target | limit | release 1.0 (clean-7) | release 1.1, `puw_engine_eco1` (clean-7) | release 1.2, `puw_engine_rev2` (clean-8) | release 1.3, `puw_engine_rev3` (rev3-1) |
+| target | limit | release 1.0 (clean-7) | release 1.1, `puw_engine_eco1` (clean-7) | release 1.2, `puw_engine_rev2` (clean-8) | release 1.3, `puw_engine_rev3` (rev3-2) |
 |---|---|---|---|---|---|
-| whole sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed; release run 30 passed | SIGNOFF PASS, 29 passed, frozen against release 1.1 included (run clean-8, made again alone); release run 30 passed | SIGNOFF OPEN, 28 passed, open: electrical (two load pins of one net at 348 ps against 320 ps slew; a repeater mends it to 116.1 ps but has not routed clean in runs rev3-repeat-1 to -6, `signoff/pending`); frozen against release 1.2 passes; not released |
-| routed timing, every mode and corner | >= 0 | setup +5.9 ps at SS, hold +3.1 ps at FF | setup +5.7 ps at SS, hold +3.8 ps at FF | setup +12.4 ps at SS, hold +5.8 ps at FF | setup +14.1 ps at SS, hold +4.2 ps at FF |
+| whole sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed; release run 30 passed | SIGNOFF PASS, 29 passed, frozen against release 1.1 included (run clean-8, made again alone); release run 30 passed | SIGNOFF PASS in the release run, 30 passed, frozen against release 1.2 included; the recorded run rev3-2 failed only on the pending slew row, which had nothing left to judge and was taken out |
+| routed timing, every mode and corner | >= 0 | setup +5.9 ps at SS, hold +3.1 ps at FF | setup +5.7 ps at SS, hold +3.8 ps at FF | setup +12.4 ps at SS, hold +5.8 ps at FF | setup +14.1 ps at SS, hold +4.4 ps at FF |
 | static IR drop at virus power, worst bump offset | <= 2.4% per rail | VDD 2.30% (16.1 mV) | VDD 2.30% (16.1 mV), VSS 1.19% | VDD 2.31% (16.2 mV), VSS 1.22% (8.5 mV, our map) at sign-off's bump offset, which the new sweep found to be release 1.2's worst (our study there: VDD 2.37%, VSS 1.33%) | VDD 2.30% (16.1 mV), VSS 1.28% (8.9 mV, our map) at sign-off's bump offset; no sweep |
-| clock slew at TT | <= 60 ps | 45.7 ps | 45.7 ps | 42.3 ps, with no leaf split | 44.3 ps, with no leaf split |
-| core-domain clock skew, macro pins included, own check | <= 80 ps (plan 50 ps) | SS 73.4, TT 63.8, FF 59.4 ps; sign-off 60.9 ps | SS 73.6, TT 64.0, FF 59.5 ps; sign-off 61.2 ps | SS 47.8, TT 40.7, FF 42.9 ps; sign-off 29.0 ps | SS 72.8, TT 65.2, FF 65.0 ps; sign-off 54.7 ps (plan's 50 ps missed: east region late behind a trunk pad, run skew-probe-1; `signoff/pending`) |
-| port skew at port registers | sign-off limit | 35.6 ps | 35.7 ps | 11.5 ps | 36.8 ps |
+| clock slew at TT | <= 60 ps | 45.7 ps | 45.7 ps | 42.3 ps, with no leaf split | 41.7 ps, with no leaf split |
+| core-domain clock skew, macro pins included, own check | <= 80 ps (plan 50 ps) | SS 73.4, TT 63.8, FF 59.4 ps; sign-off 60.9 ps | SS 73.6, TT 64.0, FF 59.5 ps; sign-off 61.2 ps | SS 47.8, TT 40.7, FF 42.9 ps; sign-off 29.0 ps | SS 73.6, TT 65.7, FF 65.0 ps; sign-off 55.4 ps (plan's 50 ps missed: east region late behind a trunk pad, run skew-probe-1 on run rev3-1's build; `signoff/pending`) |
+| port skew at port registers | sign-off limit | 35.6 ps | 35.7 ps | 11.5 ps | 36.9 ps |
 | detailed routing, antennas, LVS, DRC | no violation | pass | pass (0 router violations, 0 antenna violations) | pass (0 router violations) | pass (0 router violations, DRC and LVS pass) |
 | frozen layout against release 1.0 | ports, pins, pin order, outline, placement, clock tree | not applicable | pass, 7 of 7 items | against release 1.1: ports, pins, pin order, outline; pass, 4 of 4 items | against release 1.2: ports, pins, pin order, outline; pass, 4 of 4 items |
 | ECO size | goals set before the ECO's first run | not applicable | 91 cells added (goal 127), 33 removed (33), 0 moved (0), 1 resized, 273 nets rerouted (3,719) | not applicable (a new layout) | not applicable (a new layout) |
@@ -34,8 +34,8 @@ Figures name the run that made them. Runs are recorded in `runs/` (table `runs/r
 | scan shift through every chain | 16 chains, none changing clock | SCAN PASS, 16 chains | SCAN PASS, 16 chains, the longest 536 flops | SCAN PASS, 16 chains, the longest 529 flops | SCAN PASS, 16 chains, the longest 529 flops |
 | four-state reset check | no unknown control output | pass | pass on the patched RTL | pass on the patched RTL | pass on the patched RTL |
 | outline | 3:2, 52% starting utilization | 205.362 x 136.890 um, 55.3% after routing | same outline, 55.4% after the ECO | same outline, 54.8% after routing | same outline, 54.8% after routing |
-| flow from an empty build folder | under 4.5 h | 2 h 01 min to the final database on 12 threads | ECO 2,556 s more (patch, route, timing, finish) after a 205 s resynthesis | 86 min to the final database on 12 threads (its own synthesis; stages of run clean-8) | 2 h 42 min on 12 threads, beside release 1.2's flow and sign-off probes (detailed route 4,224 s) |
-| CI (`make test` on a clean clone, empty HOME) | about 20 minutes | pass in 849 s (CI replica of commit db4aeec, which adds release 1.2's lock and design checks) | pass in 849 s (CI replica of commit db4aeec) | pass in 748 s (CI replica of commit 6901b00) | pass in 1,634 s (CI replica of commit 9de2664, which adds the repeater stage outside `make rev3`; run ci-11) |
+| flow from an empty build folder | under 4.5 h | 2 h 01 min to the final database on 12 threads | ECO 2,556 s more (patch, route, timing, finish) after a 205 s resynthesis | 86 min to the final database on 12 threads (its own synthesis; stages of run clean-8) | not run as one: run rev3-1's stages took 2 h 42 min on 12 threads with the finish, and the repeater stage that commit facb8fd adds takes 4,263 s more (run rev3-repeat-9, detailed route of the whole design 3,655 s) |
+| CI (`make test` on a clean clone, empty HOME) | about 20 minutes | pass in 849 s (CI replica of commit db4aeec, which adds release 1.2's lock and design checks) | pass in 849 s (CI replica of commit db4aeec) | pass in 748 s (CI replica of commit 6901b00) | pass in 1,561 s (CI replica of commit facb8fd, whose `make rev3` runs the repeater stage; run ci-12) |
 
 ## Release 1.1
 
@@ -84,19 +84,19 @@ The changes are patches in `rev3/`, applied after `eco/` by `make rev3-sources` 
 
 ![puw_engine, release 1.3: standard cells coloured by unit, the four clock regions outlined in blue, the trunk and region nets of the clock tree drawn in black](runs/release-1.3-units.png)
 
-*Release 1.3 (run rev3-1): release 1.2's floorplan, regions and trunk on release 1.3's netlist. Drawn from the final database by `scripts/unit_picture.py --clock`.*
+*Release 1.3 (run rev3-2): release 1.2's floorplan, regions and trunk on release 1.3's netlist. Drawn from the final database by `scripts/unit_picture.py --clock`.*
 
-Release 1.3's whole run (run rev3-1) ends SIGNOFF OPEN, 28 passed, with the frozen check against release 1.2 passing. Electrical is open: net11370, from one BUFx5 driver that the flow's ECO stage had already moved to SLVT to five bank wrappers across the bank rows, reaches 348 ps of slew at two of its loads at SS against Liberty's 320 ps, set by its wire (99 ps at the driver). A repeater at the far loads with an incremental route mends the slew (116.1 ps at the worst load), but the router has not yet routed it clean: its best run left 27 shorts where the repeater's net reaches the loads at the edge of the bank row (run rev3-repeat-5), and moving the repeater out of the bank channel did not change them (run rev3-repeat-6). The stage is tried by `make rev3 REV3_REPEAT=1 REV3=build/rev3-repeat`, in a build folder of its own since it rewrites the database that the finish reads. The skew, 72.8 ps at SS by our check, is within the 80 ps limit but not the plan's 50 ps that release 1.2 met: the east region arrives 11 ps late behind a trunk pad across the weight memory, and one leaf is fed round it (run skew-probe-1).
+Release 1.3's first whole run (run rev3-1) ended SIGNOFF OPEN: net11370, from one BUFx5 driver that the flow's ECO stage had already moved to SLVT to five bank wrappers across the bank rows, reached 348 ps of slew at two of its loads at SS against Liberty's 320 ps, set by its wire (99 ps at the driver). `make rev3` now ends with a repeater stage on the routed database (`flow/eco_repeaters.tcl`): it reads a slow net's routed tree, puts a buffer where the branch to its far loads leaves the rest (on net11370 in the channel beside bank 4's load, 115 um of wire from the driver), guides the two nets along their own parts of the old route, and routes the whole design again from its guides. Routed into the design as it stood, the two nets kept 8 to 200 violations in eight runs; the whole route ends with none (run rev3-repeat-9), with net11370 at 87.3 ps and the repeater's net at 107.6 ps at their worst loads, setup +14.1 ps at SS and hold +4.4 ps at FF. The skew, 73.6 ps at SS by our check, is within the 80 ps limit but not the plan's 50 ps that release 1.2 met: the east region arrives 11 ps late behind a trunk pad across the weight memory, and one leaf is fed round it (run skew-probe-1, on run rev3-1's build).
 
-`make rev3` builds release 1.3 in `build/rev3` and `make signoff-rev3` signs it off with our checks, with the frozen check against release 1.2's layout.
+`make rev3` builds release 1.3 in `build/rev3`, the repeater stage included, and `make signoff-rev3` signs it off with our checks, with the frozen check against release 1.2's layout.
 
 ## What is closed
 
-- **Release 1.3's function and constraints:** the phi window follows the ring at `PHI_ORIGIN` and `PHI_SHIFT` 7 is refused; a request withdrawn while both resets meet is not executed; `scan_en` is timed in scan shift (2,705 ps of setup at SS, 10.5 ps of hold at FF, run scan-en-1). Release 1.3's bench passes on its RTL and fails on release 1.2's (runs rev3-bench-1, rev3-probe-1); its layout passes every sign-off check but electrical (run rev3-1).
+- **Release 1.3's function and constraints:** the phi window follows the ring at `PHI_ORIGIN` and `PHI_SHIFT` 7 is refused; a request withdrawn while both resets meet is not executed; `scan_en` is timed in scan shift (2,705 ps of setup at SS, 10.5 ps of hold at FF, run scan-en-1). Release 1.3's bench passes on its RTL and fails on release 1.2's (runs rev3-bench-1, rev3-probe-1); with the repeater stage its layout is signed off (runs rev3-2 and the release run, `runs/release-1.3.rst`).
 - **Interface:** twelve points that a reader had to guess are now stated.
 - **Release 1.2 signed off:** skew 47.8 ps at SS within the plan's 50 ps, hold buffers 2,947 to 1,181, virus power 118.95 mW and cell area 10,274 um2 under release 1.1's, clock slew 42.3 ps with no leaf split (run clean-8, `runs/release-1.2.rst`).
 - **Leakage recovery keeps slew:** the LVT swaps after the ECO no longer take a pin over 280 ps (sign-off's electrical check passes, 19 of 19).
-- **Model comparison:** the tables of the integration notes come from release 1.2's views (run views-3).
+- **Model comparison:** the tables of the integration notes come from release 1.3's views (run views-5).
 - **Release 1.1:** the core-reset fix as a functional ECO, signed off with its frozen table and goals (`runs/eco1.rst`, `runs/release-1.1.rst`).
 - **Core reset with a register access in flight:** the sweep runs fail on release 1.0's RTL and pass on the patched one (`runs/eco1-bench.rst`); the outcome is specified in the interface, section Resets; release 1.0's behaviour is an erratum in the integration notes.
 - **Release 1.1 measured for the layout revision:** hold buffers by cause, clock network, leaves, arrivals and power by group, with the revision's targets set from them (runs rebuild-1 and survey-1, `runs/release-1.1-survey.rst`).
@@ -104,7 +104,8 @@ Release 1.3's whole run (run rev3-1) ends SIGNOFF OPEN, 28 passed, with the froz
 
 ## What is open
 
-- **Release 1.3 not signed off:** two load pins of net11370 over Liberty's 320 ps slew (348 ps at SS) need a repeater on the routed database, whose incremental route has left 27 violations at best in six runs (rev3-repeat-1 to -6), M4 pieces of the repeater's net inside two bank macros' spans that the router lays whatever its guides; its skew is 72.8 ps at SS against the plan's 50 ps, from the east region's trunk pad and one leaf fed round the weight memory (run skew-probe-1; `signoff/pending`, `runs/release-1.3.rst`). Releases 1.0 to 1.2 keep the window, reset and `scan_en` faults that release 1.3 mends (integration notes, errata).
+- **Release 1.3's skew** is 73.6 ps at SS against the plan's 50 ps, from the east region's trunk pad and one leaf fed round the weight memory (run skew-probe-1; `signoff/pending`, `runs/release-1.3.rst`). Releases 1.0 to 1.2 keep the window, reset and `scan_en` faults that release 1.3 mends (integration notes, errata).
+- **Release 1.3's repeater stage** routes the whole design again (4,263 s on 12 threads), since routed into the design as it stood the repeater's nets kept violations with their neighbours in every form tried; it acts only on the nets it finds before that route, and the route put one other net at 302.4 ps, under Liberty's 320 ps but over the stage's 300 ps aim (run rev3-repeat-9).
 - **Not run in this session:** releases 1.0 and 1.1 were not rebuilt, and `make signoff` of all four levels, in its new form, has not run.
 - **Release 1.2's own targets missed:** functional hold buffers 462 against 277, most of them on input-port paths that the port budgets set; 11 leaf nets over 25 um (widest 28.9 um); the clock network spends 5.46 mW of virus power against release 1.1's 4.86 mW; `make signoff` of all three levels within 5 hours as one run (`signoff/pending`).
 - **Release 1.2's clock insertion** is about 75 ps longer than release 1.0's and 1.1's at SS (391 ps mean arrival), which the die's tree must follow (integration notes, Clocks).
