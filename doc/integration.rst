@@ -170,9 +170,12 @@ interface                     setup, SS    hold, SS    hold, FF
 ``reg_*`` out                 4811.4       104.0       50.8
 ``scan_in``                   331.7        14.8        7.1
 ``scan_out``                  247.6        139.8       62.8
+``scan_en``, scan shift       2704.0       18.9        10.3
 ============================  ===========  ==========  ==========
 
-Hold is tightest at FF on ``scan_in`` (7.1 ps), then on the register-port inputs (10.0 ps on ``reg_rst_n``, 12.0 ps on the others) and the core inputs (16.3 ps on ``ch_*``, 16.7 ps on ``nu_*`` and 26.8 ps on ``wt_ready``). At SS too, ``scan_in`` has the least hold slack (14.8 ps). A die path that reaches an input earlier than the mean clock arrival at the block's registers by more than these margins fails hold, so the die must not skew its ``clk`` late at a copy against the sources of its inputs. ``scan_in`` is timed here at the core period with ``scan_en`` low. In scan shift it has 4 ns. In scan shift, release 1.3 times ``scan_en`` against ``clk`` with its 4 ns budget and bounds its paths to the ``reg_clk`` chain by one shift period: 2,705 ps of setup at SS (to ``output_layer/product[1][3]``; 3,196 ps to the ``reg_clk`` flip-flops) and 10.5 ps of hold at FF (to ``u_intake/word_eta[0]``), by an OpenSTA session with release 1.3's scan-shift constraints and extraction on run rev3-1's database, before the layout's last route (run scan-en-1). These figures were not measured again on the database of run rev3-2, whose scan-shift slack passes in sign-off. Releases 1.0 to 1.2 hold ``scan_en`` by case analysis in every mode, so it is not timed there.
+The ``scan_en`` row is mode scan_shift, against its 4 ns budget, from an OpenSTA session with release 1.3's scan-shift constraints and extraction on the database of run rev3-2 (run scan-en-2).
+
+Hold is tightest at FF on ``scan_in`` (7.1 ps), then on the register-port inputs (10.0 ps on ``reg_rst_n``, 12.0 ps on the others) and the core inputs (16.3 ps on ``ch_*``, 16.7 ps on ``nu_*`` and 26.8 ps on ``wt_ready``). At SS too, ``scan_in`` has the least hold slack (14.8 ps). A die path that reaches an input earlier than the mean clock arrival at the block's registers by more than these margins fails hold, so the die must not skew its ``clk`` late at a copy against the sources of its inputs. ``scan_in`` is timed here at the core period with ``scan_en`` low. In scan shift it has 4 ns. In scan shift, release 1.3 times ``scan_en`` against ``clk`` with its 4 ns budget and bounds its paths to the ``reg_clk`` chain by one shift period. Its worst setup path at SS ends at ``output_layer/product[1][3]`` (3,196 ps of slack to the ``reg_clk`` flip-flops), and its worst hold path at FF at ``u_intake/word_eta[0]`` (run scan-en-2). Releases 1.0 to 1.2 hold ``scan_en`` by case analysis in every mode, so it is not timed there.
 
 Resets
 ------

@@ -171,10 +171,12 @@ scan_en
 -------
 
 With release 1.3's constraints an OpenSTA session on its final database and
-extraction (run scan-en-1) gives ``scan_en`` 2,705 ps of setup at SS to the
-core-domain flip-flops, 3,196 ps to the ``reg_clk`` flip-flops under the
-shift-period bound, and 10.5 ps of hold at FF (20.0 ps at SS). Sign-off's
-slack, exceptions and constrained checks pass with them.
+extraction gives ``scan_en`` 2,705 ps of setup at SS to the core-domain
+flip-flops, 3,196 ps to the ``reg_clk`` flip-flops under the shift-period
+bound, and 10.5 ps of hold at FF (20.0 ps at SS) on run rev3-1's database
+(run scan-en-1), and 2,704 ps, 3,196 ps and 10.3 ps (18.9 ps at SS) on run
+rev3-2's after the whole route again (run scan-en-2). Sign-off's slack,
+exceptions and constrained checks pass with them.
 
 The repeater on net11370
 ------------------------
@@ -297,8 +299,6 @@ What was not run, and what is missed
 - The plan's 50 ps skew at release 1.3 (section Skew); the skew probe ran
   on run rev3-1's build, before the whole route again, which moved the
   figure from 72.8 to 73.6 ps at SS.
-- The scan-en-1 figures (section scan_en) are of run rev3-1's database and
-  were not measured again; sign-off's scan-shift slack passes on rev3-2's.
 - Hold from ``scan_en`` to the ``reg_clk`` flip-flops is not timed in scan
   shift, since the crossing between the two clocks has no hold check. A
   probe that also referenced ``scan_en`` to ``reg_clk`` gave 186 ps of hold

@@ -92,7 +92,7 @@ Release 1.3's first whole run (run rev3-1) ended SIGNOFF OPEN: net11370, from on
 
 ## What is closed
 
-- **Release 1.3's function and constraints:** the phi window follows the ring at `PHI_ORIGIN` and `PHI_SHIFT` 7 is refused; a request withdrawn while both resets meet is not executed; `scan_en` is timed in scan shift (2,705 ps of setup at SS, 10.5 ps of hold at FF, run scan-en-1). Release 1.3's bench passes on its RTL and fails on release 1.2's (runs rev3-bench-1, rev3-probe-1); with the repeater stage its layout is signed off (runs rev3-2 and the release run, `runs/release-1.3.rst`).
+- **Release 1.3's function and constraints:** the phi window follows the ring at `PHI_ORIGIN` and `PHI_SHIFT` 7 is refused; a request withdrawn while both resets meet is not executed; `scan_en` is timed in scan shift (2,704 ps of setup at SS, 10.3 ps of hold at FF on the released database, run scan-en-2). Release 1.3's bench passes on its RTL and fails on release 1.2's (runs rev3-bench-1, rev3-probe-1); with the repeater stage its layout is signed off (runs rev3-2 and the release run, `runs/release-1.3.rst`).
 - **Interface:** twelve points that a reader had to guess are now stated.
 - **Release 1.2 signed off:** skew 47.8 ps at SS within the plan's 50 ps, hold buffers 2,947 to 1,181, virus power 118.95 mW and cell area 10,274 um2 under release 1.1's, clock slew 42.3 ps with no leaf split (run clean-8, `runs/release-1.2.rst`).
 - **Leakage recovery keeps slew:** the LVT swaps after the ECO no longer take a pin over 280 ps (sign-off's electrical check passes, 19 of 19).
