@@ -47,7 +47,9 @@ rev3-1, whose inputs had not changed. Then the whole run (``signoff run
 signoff/puw_engine_rev3.toml -j 10 --record``) with our checks and release
 1.3's views beside it (run views-5, ``make views`` and ``make
 model-compare``, which passed; the integration notes' port tables come from
-them), and a CI replica of commit facb8fd (run ci-12).
+them), and a CI replica of commit facb8fd (run ci-12, 1,561 s). A CI
+replica of commit a206967, which adds only documents and records, passed in
+1,419 s (run ci-13).
 
 Stage times of run rev3-1 (seconds): synthesis 425, floorplan 216, placement 582,
 legalization 417, tree 1,636 (the third start), global route 857, detailed

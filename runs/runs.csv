@@ -106,3 +106,4 @@ ci-12,2026-12-25,facb8fd,28,CI replica: make test on a clean clone with an empty
 views-5,2026-12-25,facb8fd,28,views of release 1.3 on run rev3-2's database (make views with its database and constraints) and make model-compare on them (exit 0),,,,,,,release-1.3.rst
 release-1.3,2026-12-25,facb8fd,28,signoff run --release of puw_engine_rev3 on the build of rev3-2 with the pending slew row taken out (SIGNOFF PASS: 30 passed),14.1,0.0,4.4,0,0,10283,release-1.3.rst
 scan-en-2,2026-12-25,facb8fd,28,OpenSTA on release 1.3's final database (rev3-2) with its scan_shift constraints: scan_en setup 2704 ps at SS (3196 ps to the reg_clk flip-flops); hold 10.3 ps at FF (18.9 at SS),,,,,,,release-1.3.rst
+ci-13,2026-12-25,a206967,28,CI replica: make test on a clean clone with an empty HOME passes in 1419 s,,,,,,,release-1.3.rst
