@@ -210,7 +210,7 @@ With release 1.0 the die must keep the register port idle around a core reset: `
 Errata of releases 1.0 to 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Releases 1.0 to 1.2 leave out the step of the phi window that follows the ring at ``PHI_ORIGIN`` (plan, section Window) and accept ``PHI_SHIFT`` 7. A neutral within a cone radius below ``PHI_ORIGIN`` therefore gets no neighbours from across it, and with ``PHI_SHIFT`` 7 neither does a neutral at the far end of the grid, so those neutrals get a wrong weight and nothing at the pins shows it. The die can avoid neither with these releases while neutrals arrive from the whole ring. Release 1.3 (``puw_engine_rev3``) forms the window on the ring and refuses ``PHI_SHIFT`` 7.
+Releases 1.0 to 1.2 leave out the step of the phi window that follows the ring at ``PHI_ORIGIN`` (plan, section Window) and accept ``PHI_SHIFT`` 7, with which the cone rule lets ``DR2_CUT`` reach 4096. A neutral within a cone radius below ``PHI_ORIGIN`` therefore gets no neighbours from across it, and with ``PHI_SHIFT`` 7 neither does a neutral at the far end of the grid, so those neutrals get a wrong weight and nothing at the pins shows it. The die can avoid neither with these releases while neutrals arrive from the whole ring. Release 1.3 (``puw_engine_rev3``) forms the window on the ring and refuses ``PHI_SHIFT`` 7.
 
 In releases 1.0 to 1.2 an access that a register reset withdraws can still be executed when the core reset ends within about two core cycles after the register reset takes effect. A withdrawn ``COMMIT`` is then refused and sets ``ERR_UNSTAGED``. With these releases the die must not let the core reset end in the first three core cycles after the register reset takes effect. Release 1.3 acts on the synchronized request only from the third core cycle after a core reset.
 

@@ -173,7 +173,7 @@ All other bytes are ignored.
 Cone rule
 ~~~~~~~~~
 
-``DR2_CUT`` must not exceed the square of half the narrower bin, so a write to ``BIN_SHIFT`` or ``CONE`` is refused when the new pair of values breaks DR2_CUT <= 4^(m - 1), with m the smaller of ETA_SHIFT and PHI_SHIFT. With m = 0 only a cut of 0 is accepted. A ``BIN_SHIFT`` write with PHI_SHIFT 7 is refused as well, because the window cannot serve phi bins that span more than the ring (Bhiwandi-PUW plan, section Window). A refused write is acknowledged, changes nothing and sets ``ERR_CONE``. The rule is checked on both registers, so no order of writes can break it. Releases 1.0 to 1.2 accept PHI_SHIFT 7, and their window does not follow the ring at PHI_ORIGIN, so a neutral within a cone radius below PHI_ORIGIN gets no neighbours across it and a wrong weight.
+``DR2_CUT`` must not exceed the square of half the narrower bin, so a write to ``BIN_SHIFT`` or ``CONE`` is refused when the new pair of values breaks DR2_CUT <= 4^(m - 1), with m the smaller of ETA_SHIFT and PHI_SHIFT. With m = 0 only a cut of 0 is accepted. A ``BIN_SHIFT`` write with PHI_SHIFT 7 is refused as well, because the window cannot serve phi bins that span more than the ring (Bhiwandi-PUW plan, section Window). A refused write is acknowledged, changes nothing and sets ``ERR_CONE``. The rule is checked on both registers, so no order of writes can break it.
 
 BIST
 ~~~~
@@ -206,7 +206,7 @@ A BIST run that a core reset cuts short leaves the memories with part of the tes
 
 While the core reset is asserted, ``reg_ack`` rises only for an access that the core acknowledged before the reset took effect. The acknowledge passes a two-stage synchronizer and a register on ``reg_clk``, so ``reg_ack`` rises at the latest at the third rising edge of ``reg_clk`` after the reset takes effect. A request that rises while the core reset is asserted is held, and it is executed and acknowledged after the reset ends. The first access after the reset, including one whose ``reg_req`` rises in the first ``reg_clk`` cycle after it, is executed normally.
 
-Both resets meet an access when the register reset takes effect while the core reset is asserted. The register reset's rules below then apply. An access in flight is executed or not, an access that the register reset withdrew is not executed, and a refused, abandoned or withdrawn one sets no ``STATUS`` bit. When the core reset ends first, the core may execute the access under the core reset's rules, ``STATUS`` bits included, before the register reset takes effect. In releases 1.0 to 1.2 a withdrawn access can still be executed, ``STATUS`` bits included, when the core reset ends within about two core cycles after the register reset takes effect (a withdrawn ``COMMIT`` is then refused and sets ``ERR_UNSTAGED``).
+Both resets meet an access when the register reset takes effect while the core reset is asserted and at least one core cycle before it ends. The register reset's rules below then apply. An access in flight is executed or not, an access that the register reset withdrew is not executed, and a refused, abandoned or withdrawn one sets no ``STATUS`` bit. When the core reset ends first, or less than one core cycle after the register reset takes effect, the core may execute the access under the core reset's rules, ``STATUS`` bits included.
 
 ``reg_rst_n`` resets the register domain alone. While it is asserted ``reg_ack`` is low. An access in flight when it is asserted is either executed entirely or not at all, and a read has no side effect. After the reset ends, the register domain first waits until the core has finished any access it had seen and has lowered its acknowledge. The first request after the reset, even one raised in the first ``reg_clk`` cycle, is held until then and is then executed and acknowledged normally. A ``reg_req`` that is still high when the reset ends is a new access. So an acknowledge of an old access can never complete a new one.
 

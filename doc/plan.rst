@@ -31,8 +31,6 @@ Because the cone radius is at most half a bin, and the step on ``dp`` brings a n
 
 The step on ``dp`` follows the ring at ``phi_origin``. The register port refuses a ``phi_shift`` of 7 (interface, Cone rule), so the phi bins end at an offset of 1023 or below and the cone radius is at most 32 LSB. A neutral whose cone reaches the last bin has an offset of at most 1055 and keeps it, while a neutral within a cone radius below ``phi_origin`` has an offset of 1408 or more and is moved. A moved neutral can have in-cone charged candidates only in phi bin 0, across ``phi_origin``, and its window holds that bin. For example, with ``phi_shift`` 6 and ``phi_origin`` 0 a neutral at phi -5 has ``dp`` = 1435, taken as -5. Then ``pn`` = -1 and the neutral lies in the upper half of its bin, so the window holds phi bins -1 and 0 and sees a charged candidate at phi 5 in bin 0 (dphi = 10). With a ``phi_shift`` of 7 the 16 bins would span 2048 LSB, longer than the 1440 LSB ring, and a neutral near the end of the ring could need three phi bins.
 
-Releases 1.0 to 1.2 leave out the step on ``dp`` and accept a ``phi_shift`` of 7, so their window does not follow the ring at ``phi_origin``. A neutral within a cone radius below it gets no neighbours from across it and a wrong weight (the neutral of the example reads phi bins 21 and 22, outside the grid).
-
 Distance and features
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -44,7 +42,7 @@ For each present candidate, with c for the charged candidate and n for the neutr
 * ``dr2 = ceta^2 + cphi^2`` (15 bits, unsigned).
 * The candidate is in the cone when ``dr2 <= cut``.
 
-The clamp cannot move a candidate into the cone, because the cone rule keeps ``cut`` at most 1024 (4096 in releases 1.0 to 1.2) and 127^2 is larger. The five INT8 features of an in-cone neighbour are:
+The clamp cannot move a candidate into the cone, because the cone rule keeps ``cut`` at most 1024 and 127^2 is larger. The five INT8 features of an in-cone neighbour are:
 
 =====  ==========  ==============================================
 f      feature     value
