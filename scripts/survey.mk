@@ -59,3 +59,20 @@ survey-power:
 survey-hold-starts:
 	@mkdir -p $(SURVEY_OUT)
 	@$(call survey_session,$(SURVEY_INPUTS) $(OPENROAD_SURVEY) $(SURVEY_ROOT)/scripts/hold_starts.tcl,$(SURVEY_OUT)/hold_starts.log)
+
+# scan_en in scan shift at the slow and fast corners: which flip-flops it
+# reaches on each clock, which of them have a setup and a hold check from it,
+# and the worst slack of each (scripts/scan_en_timing.tcl). Release 1.3's
+# finished database and its own scan-shift constraints unless told otherwise.
+SCAN_EN_RESULTS ?= $(SURVEY_ROOT)/build/rev3/flow/results/asap7/puw_engine/base
+SCAN_EN_SDC ?= $(SURVEY_ROOT)/build/rev3/src/constraints/scan_shift.sdc
+SCAN_EN_OUT ?= $(SURVEY_ROOT)/build/survey/scan-en
+SCAN_EN_CORNERS ?= SS FF
+.PHONY: survey-scan-en
+survey-scan-en:
+	@mkdir -p $(SCAN_EN_OUT)
+	@for corner in $(SCAN_EN_CORNERS); do \
+	  $(call survey_session,SURVEY_DB=$(SCAN_EN_RESULTS)/6_final.odb SURVEY_SPEF=$(SCAN_EN_RESULTS)/6_final.spef \
+	    SURVEY_SDC=$(SCAN_EN_SDC) SURVEY_CORNER=$$corner \
+	    $(OPENROAD_SURVEY) $(SURVEY_ROOT)/scripts/scan_en_timing.tcl,$(SCAN_EN_OUT)/scan_en_$$corner.log); \
+	done
