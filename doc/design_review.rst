@@ -170,5 +170,5 @@ Before design work, concrete cases were worked through the plan with only the re
    * - 32
      - ``scan_en`` was held by case analysis in every mode and its setup cut in the flow, so no check judged its 4 ns budget in scan shift.
      - medium
-     - Release 1.3's scan shift mode leaves ``scan_en`` free, so its paths to the scan flip-flops and the clock gates' test enables are timed at SS and FF, against ``clk`` with the 4 ns budget and, to the ``reg_clk`` chain, within one 10 ns shift period. Releases 1.0 to 1.2 keep their constraints.
-     - sign-off's slack check with release 1.3's constraints on release 1.2's database found ``scan_en``'s paths to the ``reg_clk`` chain missing by 4.5 ns at SS under the 998 ps bound of the functional crossings (run sdc-probe-1), so those paths are bounded by one shift period; then sign-off's timing checks of release 1.3 (run rev3-1) and an OpenSTA session on its database (run scan-en-1: 2,705 ps of setup at SS, 10.5 ps of hold at FF).
+     - Release 1.3's scan shift mode leaves ``scan_en`` free and references it to both clocks with the 4 ns budget, so its setup and hold at the scan flip-flops and the clock gates' test enables of each clock are timed at SS and FF against that clock's edge. Its paths from one reference to the other clock's flip-flops are bounded by one 10 ns shift period and have no hold check, which the other reference makes. Releases 1.0 to 1.2 keep their constraints.
+     - sign-off's slack check with release 1.3's constraints on release 1.2's database found ``scan_en``'s paths to the ``reg_clk`` chain missing by 4.5 ns at SS under the 998 ps bound of the functional crossings (run sdc-probe-1), so those paths are bounded by one shift period; then sign-off's timing checks of release 1.3 (run rev3-1) and an OpenSTA session on its database (run scan-en-1: 2,705 ps of setup at SS, 10.5 ps of hold at FF). That form left the 81 ``reg_clk`` flip-flops without a hold check from ``scan_en``, under the functional crossings' hold cut (``make survey-scan-en`` fails on it, run scan-en-3); with the second reference they have 830.1 ps of hold at FF (run scan-en-4), and sign-off's timing checks pass with it (run rev3-3).

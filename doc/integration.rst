@@ -3,7 +3,7 @@ Bhiwandi-PUW integration notes
 
 ``puw_engine`` is one pileup-weighting engine, and the correlator die places twelve copies, one per detector region. Each copy is a hard block of 205.362 x 136.890 um with its own clock tree, power grid and scan chains. These notes give what the die needs to place, wire, time, test and power it. The ports and their behaviour are specified in the Bhiwandi-PUW interface document, and the function and floorplan in the Bhiwandi-PUW plan.
 
-Every figure names the run that made it. Run clean-4 is a routed database that went through the whole sign-off run (verdict SIGNOFF FAIL, clock slew at TT on one leaf net), with the grid that passes the IR limit at the worst bump offset; its power, IR and keep-out figures are given here, and ``make signoff`` built the views from it. The port timing and model tables come from release 1.3's final database of run rev3-2 and its views (run views-5, built by ``make views`` with release 1.3's constraints and compared by ``make model-compare``). The table of clock arrivals from the pin comes from run clean-2 and its views (run views-2) on the old grid, and was not measured again. The pin positions and the clock insertion from the pin come from run whole-1, whose views run views-1 built and checked, and the scan chains from our scan check of run rev3-2. Runs whole-1, clean-2 and clean-4 built release 1.0's RTL, and release 1.3's RTL is release 1.1's with the mends that section Errata of releases 1.0 to 1.2 describes. The pin figures were not compared between these runs.
+Every figure names the run that made it. Run clean-4 is a routed database that went through the whole sign-off run (verdict SIGNOFF FAIL, clock slew at TT on one leaf net), with the grid that passes the IR limit at the worst bump offset; its power, IR and keep-out figures are given here, and ``make signoff`` built the views from it. The port timing and model tables come from release 1.3's final database of run rev3-2 and its views (run views-6, built by ``make views`` with release 1.3's constraints and compared by ``make model-compare``). The table of clock arrivals from the pin comes from run clean-2 and its views (run views-2) on the old grid, and was not measured again. The pin positions and the clock insertion from the pin come from run whole-1, whose views run views-1 built and checked, and the scan chains from our scan check of run rev3-2. Runs whole-1, clean-2 and clean-4 built release 1.0's RTL, and release 1.3's RTL is release 1.1's with the mends that section Errata of releases 1.0 to 1.2 describes. The pin figures were not compared between these runs.
 
 Views
 -----
@@ -32,7 +32,7 @@ The abstract obstructs M1 to M7 over the whole block, except that M1 to M4 are l
 How far the model can be trusted
 --------------------------------
 
-``make model-compare`` times the two models in a one-instance wrapper and the routed block on its netlist and SPEF, under the same conditions: a ``BUFx2_ASAP7_75t_L`` driver on every data input, 10 fF on every output, zero port delays, and no driver or uncertainty on the clocks. A figure is then the port's own requirement against the clock edge at the ``clk`` or ``reg_clk`` pin. For an input, setup is how long before the edge the data must be stable and hold is how long after. For an output, latest and earliest are the clock-to-output times. The tables give the worst port of each interface, for the model, for the block with nominal delays, and for the block with the 5% derates of the mode files (10% on the SRAMs), all in ps (run views-5: ``make views`` with release 1.3's constraints and ``make model-compare`` on release 1.3's final database of run rev3-2).
+``make model-compare`` times the two models in a one-instance wrapper and the routed block on its netlist and SPEF, under the same conditions: a ``BUFx2_ASAP7_75t_L`` driver on every data input, 10 fF on every output, zero port delays, and no driver or uncertainty on the clocks. A figure is then the port's own requirement against the clock edge at the ``clk`` or ``reg_clk`` pin. For an input, setup is how long before the edge the data must be stable and hold is how long after. For an output, latest and earliest are the clock-to-output times. The tables give the worst port of each interface, for the model, for the block with nominal delays, and for the block with the 5% derates of the mode files (10% on the SRAMs), all in ps (run views-6: ``make views`` with release 1.3's constraints and ``make model-compare`` on release 1.3's final database of run rev3-2).
 
 At SS:
 
@@ -126,7 +126,7 @@ Clocks
 
 ``clk`` runs at 0.998 ns with 30 ps of setup and 8 ps of hold uncertainty. ``reg_clk`` runs at 10 ns and has no phase relation to ``clk``. Port budgets count from the mean clock arrival at the block's registers, so the die's tree should balance to that arrival and not to the pin.
 
-On the routed block of release 1.3 (sign-off, run rev3-2) the mean arrival of ``clk`` at the registers is 382 ps at SS, 285 ps at TT and 230 ps at FF. That is 6 to 9 ps earlier than on release 1.2's database of run clean-8 (391, 292 and 236 ps) and still later than on release 1.0's database of run clean-2 (313, 228 and 180 ps), since the designed tree of releases 1.2 and 1.3 pads every region to the deepest subtree. ``reg_clk`` arrives 72, 53 and 42 ps after its source (71, 52 and 41 ps in run clean-8, and 75, 55 and 43 ps in run clean-2). The die's tree must balance to release 1.3's arrival when release 1.3 replaces release 1.2. No register on a port path is more than 37 ps from the mean arrival of its clock (run rev3-2). These sign-off figures include the ``BUFx2_ASAP7_75t_L`` that the specification puts in front of every input, clocks included, which is slow into the 16 to 17 fF that the ``clk`` pin presents. From an ideal edge at the pin, run views-1 measured the figures below on the database of run whole-1, whose sign-off arrivals were 320 and 184 ps for ``clk`` and 76 and 44 ps for ``reg_clk`` at SS and FF. They have not been taken from runs views-2 to views-5, so they describe neither the database of run clean-2 nor those of releases 1.2 and 1.3.
+On the routed block of release 1.3 (sign-off, run rev3-2) the mean arrival of ``clk`` at the registers is 382 ps at SS, 285 ps at TT and 230 ps at FF. That is 6 to 9 ps earlier than on release 1.2's database of run clean-8 (391, 292 and 236 ps) and still later than on release 1.0's database of run clean-2 (313, 228 and 180 ps), since the designed tree of releases 1.2 and 1.3 pads every region to the deepest subtree. ``reg_clk`` arrives 72, 53 and 42 ps after its source (71, 52 and 41 ps in run clean-8, and 75, 55 and 43 ps in run clean-2). The die's tree must balance to release 1.3's arrival when release 1.3 replaces release 1.2. No register on a port path is more than 37 ps from the mean arrival of its clock (run rev3-2). These sign-off figures include the ``BUFx2_ASAP7_75t_L`` that the specification puts in front of every input, clocks included, which is slow into the 16 to 17 fF that the ``clk`` pin presents. From an ideal edge at the pin, run views-1 measured the figures below on the database of run whole-1, whose sign-off arrivals were 320 and 184 ps for ``clk`` and 76 and 44 ps for ``reg_clk`` at SS and FF. They have not been taken from runs views-2 to views-6, so they describe neither the database of run clean-2 nor those of releases 1.2 and 1.3.
 
 =============  ======  ============================  =========================  ===========================
 clock          corner  mean arrival, sign-off        mean arrival from the pin  insertion from the pin,
@@ -154,7 +154,7 @@ interface                           budget    clock
 ``scan_*``                          4 ns      both clocks, in scan shift
 ==================================  ========  ==============================
 
-A budget is the part of the period that the die takes outside the block, counted from the mean clock arrival at the block's registers. Every input is timed with a ``BUFx2_ASAP7_75t_L`` driver and every output with 10 fF, and the minimum delay outside is 0 in both directions. The slack that is left at the ports in mode func, with the mode file's derates and uncertainty as sign-off reads them, is (ps, run views-5 on release 1.3's database of run rev3-2):
+A budget is the part of the period that the die takes outside the block, counted from the mean clock arrival at the block's registers. Every input is timed with a ``BUFx2_ASAP7_75t_L`` driver and every output with 10 fF, and the minimum delay outside is 0 in both directions. The slack that is left at the ports in mode func, with the mode file's derates and uncertainty as sign-off reads them, is (ps, run views-6 on release 1.3's database of run rev3-2):
 
 ============================  ===========  ==========  ==========
 interface                     setup, SS    hold, SS    hold, FF
@@ -170,12 +170,13 @@ interface                     setup, SS    hold, SS    hold, FF
 ``reg_*`` out                 4811.4       104.0       50.8
 ``scan_in``                   331.7        14.8        7.1
 ``scan_out``                  247.6        139.8       62.8
-``scan_en``, scan shift       2704.0       18.9        10.3
+``scan_en`` to ``clk``        2681.8       18.9        10.3
+``scan_en`` to ``reg_clk``    3196.3       1367.2      830.1
 ============================  ===========  ==========  ==========
 
-The ``scan_en`` row is mode scan_shift, against its 4 ns budget, from an OpenSTA session with release 1.3's scan-shift constraints and extraction on the database of run rev3-2 (run scan-en-2).
+The ``scan_en`` rows are mode scan_shift, against its 4 ns budget, at the flip-flops of each clock, from ``make survey-scan-en`` (OpenSTA with release 1.3's scan-shift constraints and extraction on the database of run rev3-2, run scan-en-4).
 
-Hold is tightest at FF on ``scan_in`` (7.1 ps), then on the register-port inputs (10.0 ps on ``reg_rst_n``, 12.0 ps on the others) and the core inputs (16.3 ps on ``ch_*``, 16.7 ps on ``nu_*`` and 26.8 ps on ``wt_ready``). At SS too, ``scan_in`` has the least hold slack (14.8 ps). A die path that reaches an input earlier than the mean clock arrival at the block's registers by more than these margins fails hold, so the die must not skew its ``clk`` late at a copy against the sources of its inputs. ``scan_in`` is timed here at the core period with ``scan_en`` low. In scan shift it has 4 ns. In scan shift, release 1.3 times ``scan_en`` against ``clk`` with its 4 ns budget and bounds its paths to the ``reg_clk`` chain by one shift period. Its worst setup path at SS ends at ``output_layer/product[1][3]`` (3,196 ps of slack to the ``reg_clk`` flip-flops), and its worst hold path at FF at ``u_intake/word_eta[0]`` (run scan-en-2). Releases 1.0 to 1.2 hold ``scan_en`` by case analysis in every mode, so it is not timed there.
+Hold is tightest at FF on ``scan_in`` (7.1 ps), then on the register-port inputs (10.0 ps on ``reg_rst_n``, 12.0 ps on the others) and the core inputs (16.3 ps on ``ch_*``, 16.7 ps on ``nu_*`` and 26.8 ps on ``wt_ready``). At SS too, ``scan_in`` has the least hold slack (14.8 ps). A die path that reaches an input earlier than the mean clock arrival at the block's registers by more than these margins fails hold, so the die must not skew its ``clk`` late at a copy against the sources of its inputs. ``scan_in`` is timed here at the core period with ``scan_en`` low. In scan shift it has 4 ns. In scan shift, release 1.3 references ``scan_en`` to both clocks with its 4 ns budget, times its setup and hold at each clock's flip-flops from that clock's reference, and bounds the paths from one reference to the other clock's flip-flops by one shift period. Its worst setup path at SS ends at ``output_layer/product[0][10]`` (2,681.8 ps, from the ``reg_clk`` reference under that bound), its worst hold path at FF at ``u_intake/word_eta[0]`` (10.3 ps), and its hold at the 81 ``reg_clk`` flip-flops of chain 15 and the register port is 830.1 ps at FF (1,367.2 ps at SS), least at ``u_reg_port/port_wdata[1]`` (run scan-en-4). Releases 1.0 to 1.2 hold ``scan_en`` by case analysis in every mode, so it is not timed there.
 
 Resets
 ------

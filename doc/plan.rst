@@ -207,7 +207,7 @@ Clocks and test
 
 ``clk`` enters at the middle of the west edge. The tree builder builds the whole tree on our settings (buffer list, clock wire on M5, sink clustering). Each clock gate is placed at the centre of its sinks before the tree is built. The macros' clock pins are taken off before the tree and joined to the nearest leaf net of the register tree afterwards, so the macros are clocked with the flip-flops around them rather than early, which would cost hold buffers on every macro input. After routing, the ECO stage cuts in two any leaf net whose clock-pin slew at the slow corner is over 60 ps, at the widest gap between its pins, and drives the far part from a copy of the leaf buffer with an incremental route: with M7 in the core given to supply straps, one leaf of the MAC array that reached round the weight memory had 65.6 ps at TT against the 60 ps limit (run clean-4). The design target is 50 ps of skew in the core domain, macro clock pins included, against the limit of 80 ps. ``reg_clk`` has its own small tree in the south.
 
-The constraints are written per mode. In ``func`` and ``mbist`` the core clock runs at 0.998 ns with 30 ps of setup and 8 ps of hold uncertainty and 5% derates early and late, and 10% on the SRAMs, whose views are typical only. In ``scan_shift`` both clocks run at 10 ns with ``test_mode`` and ``scan_en`` held at 1. In ``mbist`` the functional memory inputs are deselected by case analysis on the BIST select register. The register port's crossings are bounded by one core period with ``set_max_delay -ignore_clock_latency`` and have no hold check, because every signal between the domains passes a two-stage synchronizer or is held stable while a synchronized level qualifies it.
+The constraints are written per mode. In ``func`` and ``mbist`` the core clock runs at 0.998 ns with 30 ps of setup and 8 ps of hold uncertainty and 5% derates early and late, and 10% on the SRAMs, whose views are typical only. In ``scan_shift`` both clocks run at 10 ns with ``test_mode`` held at 1, and ``scan_en`` is free: it is referenced to both clocks with the 4 ns scan budget, its setup and hold are timed at each clock's flip-flops from that clock's reference, and its paths from one reference to the other clock's flip-flops are bounded by one shift period. In ``mbist`` the functional memory inputs are deselected by case analysis on the BIST select register. The register port's crossings are bounded by one core period with ``set_max_delay -ignore_clock_latency`` and have no hold check, because every signal between the domains passes a two-stage synchronizer or is held stable while a synchronized level qualifies it.
 
 Scan uses 16 chains: 15 in the core domain of about 520 flip-flops each and one of 81 in the register domain, so no chain changes clock. Flip-flops are swapped to ``SDFHx1`` by our own script after the floorplan and stitched by placement after global placement. Synchronizer stages and reset synchronizers stay off the chains.
 

@@ -51,6 +51,15 @@ them), and a CI replica of commit facb8fd (run ci-12, 1,561 s). A CI
 replica of commit a206967, which adds only documents and records, passed in
 1,419 s (run ci-13).
 
+Run rev3-3, in a later session on the same machine and build folder, with
+no flow stage run again: release 1.3's scan-shift constraints reference
+``scan_en`` to ``reg_clk`` as well (section scan_en). ``make survey-scan-en``
+on the released database with the constraints as released (run scan-en-3)
+and with the new ones (run scan-en-4), ``make rev3-sources``, then the whole
+run with ``--record`` (run rev3-3), release 1.3's views again beside it (run
+views-6, ``make views`` and ``make model-compare``), the release run on the
+same build, and a CI replica.
+
 Stage times of run rev3-1 (seconds): synthesis 425, floorplan 216, placement 582,
 legalization 417, tree 1,636 (the third start), global route 857, detailed
 route 4,224, ECO 458, leakage recovery 250, finish 660 (2 h 42 min). The
@@ -99,6 +108,30 @@ which had nothing left to judge. The row was taken out of
 
 Release 1.3 is made. It replaces release 1.2 in the same outline and pins,
 with the clock arrival that the integration notes give.
+
+Run rev3-3, on the same database with the scan-shift constraints that
+reference ``scan_en`` to ``reg_clk`` as well (commit dacaca2; section
+scan_en), ``signoff run signoff/puw_engine_rev3.toml -j 10 --record``
+(1,602 s):
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 481 s
+   PASS  exceptions   3 of 3 items passed, 1219 s
+   PASS  constrained  26 of 26 items passed, 1220 s
+   SIGNOFF PASS puw_engine_rev3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every figure of run rev3-2 came out the same but the exceptions: 16 in
+place of 13 and 35,582 excepted endpoints in place of 3,717, since each of
+the 8,027 scan enables is now excepted for the other clock's reference of
+``scan_en``. The release run on the same build:
+
+.. code-block:: text
+
+   signoff run signoff/puw_engine_rev3.toml --release -j 10 (1,485 s)
+   PASS  frozen       4 of 4 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS puw_engine_rev3: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 =============================  =========================  =========================  =========================
 figure                         release 1.2 (clean-8)      release 1.3 (rev3-1)       release 1.3 (rev3-2)
@@ -172,13 +205,57 @@ Probes before the layout
 scan_en
 -------
 
-With release 1.3's constraints an OpenSTA session on its final database and
-extraction gives ``scan_en`` 2,705 ps of setup at SS to the core-domain
-flip-flops, 3,196 ps to the ``reg_clk`` flip-flops under the shift-period
-bound, and 10.5 ps of hold at FF (20.0 ps at SS) on run rev3-1's database
-(run scan-en-1), and 2,704 ps, 3,196 ps and 10.3 ps (18.9 ps at SS) on run
-rev3-2's after the whole route again (run scan-en-2). Sign-off's slack,
-exceptions and constrained checks pass with them.
+In scan shift ``scan_en`` is free and referenced to both clocks with the
+4 ns scan budget. Each clock's flip-flops are timed for setup and hold from
+that clock's reference; from one reference to the other clock's scan
+enables the paths are crossings, bounded by one shift period with no hold
+check, since the other reference checks hold there. The released
+constraints of release 1.3 referenced ``scan_en`` to ``clk`` only, and the
+common constraints' hold cut between the clocks then left the ``reg_clk``
+flip-flops without a hold check from it. ``make survey-scan-en`` (OpenSTA
+on the final database and extraction of run rev3-2, at SS and FF) shows
+both:
+
+.. code-block:: text
+
+   run scan-en-3, constraints as released (rev3/constraints.patch of commit 79e99c4), one corner a run
+   SURVEY scan_en SS hold to clk: 7924 of 7924 flip-flops timed, worst slack 18.9 ps at u_frontend/u_intake/word_eta[0]$_DFFE_PP_/SE
+   SURVEY scan_en SS setup to reg_clk: 81 of 81 flip-flops timed, worst slack 3196.3 ps at u_reg_port/reg_rdata[7]$_DFFE_PP_/SE
+   SURVEY scan_en SS hold to reg_clk: none of 81 flip-flops timed
+   FAIL survey: scan_en at SS: 81 reg_clk flip-flops have no hold check from scan_en
+   SURVEY scan_en FF hold to reg_clk: none of 81 flip-flops timed
+   FAIL survey: scan_en at FF: 81 reg_clk flip-flops have no hold check from scan_en
+
+   run scan-en-4, constraints of commit dacaca2
+   SURVEY scan_en SS setup to clk: 7924 of 7924 flip-flops timed, worst slack 2681.8 ps at u_network/output_layer/product[0][10]$_DFF_P_/SE
+   SURVEY scan_en SS hold to clk: 7924 of 7924 flip-flops timed, worst slack 18.9 ps at u_frontend/u_intake/word_eta[0]$_DFFE_PP_/SE
+   SURVEY scan_en SS setup to reg_clk: 81 of 81 flip-flops timed, worst slack 3196.3 ps at u_reg_port/reg_rdata[7]$_DFFE_PP_/SE
+   SURVEY scan_en SS hold to reg_clk: 81 of 81 flip-flops timed, worst slack 1367.2 ps at u_reg_port/port_wdata[1]$_DFFE_PP_/SE
+   SURVEY scan_en FF setup to clk: 7924 of 7924 flip-flops timed, worst slack 4196.7 ps at u_network/output_layer/product[0][10]$_DFF_P_/SE
+   SURVEY scan_en FF hold to clk: 7924 of 7924 flip-flops timed, worst slack 10.3 ps at u_frontend/u_intake/word_eta[0]$_DFFE_PP_/SE
+   SURVEY scan_en FF setup to reg_clk: 81 of 81 flip-flops timed, worst slack 4453.9 ps at u_reg_port/reg_rdata[7]$_DFFE_PP_/SE
+   SURVEY scan_en FF hold to reg_clk: 81 of 81 flip-flops timed, worst slack 830.1 ps at u_reg_port/port_wdata[1]$_DFFE_PP_/SE
+
+The worst setup at the ``clk`` flip-flops is now from the ``reg_clk``
+reference under the shift-period bound (2,681.8 ps at SS; 2,704.0 ps from
+the ``clk`` reference, as in run scan-en-2). Hold at the ``reg_clk``
+flip-flops is large because ``scan_en`` reaches them at the end of its
+buffer tree, about 850 ps after the port at FF.
+
+Two other forms of the cross-pairing exceptions were tried on sign-off's
+timing checks before the one committed: through the port's net, OpenROAD's
+timer stopped with a segmentation fault in sign-off's slack run; through
+the net's load pin, the first whole run of rev3-3 (stopped once it had
+reported) passed slack and constrained but its exceptions check found the
+four exceptions matching no path. Ending them at the scan enable pins,
+which only ``scan_en`` drives, passed slack, constrained and exceptions
+(sign-off's ``--only`` run on a scratch copy of the constraints), and that
+is the form in the tree.
+
+Earlier figures: with the first form (``scan_en`` on ``clk`` only) an
+OpenSTA session gave 2,705 ps of setup at SS and 10.5 ps of hold at FF on
+run rev3-1's database (run scan-en-1), and 2,704 ps and 10.3 ps on run
+rev3-2's (run scan-en-2).
 
 The repeater on net11370
 ------------------------
@@ -301,11 +378,6 @@ What was not run, and what is missed
 - The plan's 50 ps skew at release 1.3 (section Skew); the skew probe ran
   on run rev3-1's build, before the whole route again, which moved the
   figure from 72.8 to 73.6 ps at SS.
-- Hold from ``scan_en`` to the ``reg_clk`` flip-flops is not timed in scan
-  shift, since the crossing between the two clocks has no hold check. A
-  probe that also referenced ``scan_en`` to ``reg_clk`` gave 186 ps of hold
-  there at FF on release 1.2's database (run sdc-probe-1's database, by
-  OpenSTA).
 - Releases 1.0 and 1.1 were not built or signed off in these sessions,
   and ``make signoff`` of all four levels has not run.
 - Release 1.3's views were compared with the block but not read into a die.

@@ -107,3 +107,8 @@ views-5,2026-12-25,facb8fd,28,views of release 1.3 on run rev3-2's database (mak
 release-1.3,2026-12-25,facb8fd,28,signoff run --release of puw_engine_rev3 on the build of rev3-2 with the pending slew row taken out (SIGNOFF PASS: 30 passed),14.1,0.0,4.4,0,0,10283,release-1.3.rst
 scan-en-2,2026-12-25,facb8fd,28,OpenSTA on release 1.3's final database (rev3-2) with its scan_shift constraints: scan_en setup 2704 ps at SS (3196 ps to the reg_clk flip-flops); hold 10.3 ps at FF (18.9 at SS),,,,,,,release-1.3.rst
 ci-13,2026-12-25,a206967,28,CI replica: make test on a clean clone with an empty HOME passes in 1419 s,,,,,,,release-1.3.rst
+scan-en-3,2026-12-25,79e99c4,28,make survey-scan-en on release 1.3's final database (rev3-2) with its scan_shift constraints as released: none of the 81 reg_clk flip-flops has a hold check from scan_en at SS or FF (FAIL),,,,,,,release-1.3.rst
+scan-en-4,2026-12-25,dacaca2,28,make survey-scan-en with scan_en referenced to both clocks: hold at the 81 reg_clk flip-flops 830.1 ps at FF (1367.2 at SS); at the clk flip-flops 10.3 ps at FF; setup 2681.8 ps at SS,,,,,,,release-1.3.rst
+rev3-3,2026-12-25,dacaca2,28,signoff --record of puw_engine_rev3 on the build of rev3-2 with scan_en referenced to both clocks in scan shift (SIGNOFF PASS: 29 passed; 16 exceptions; 35582 excepted endpoints),14.1,0.0,4.4,0,0,10283,release-1.3.rst
+views-6,2026-12-25,dacaca2,28,views of release 1.3 on run rev3-2's database with the constraints of dacaca2 and make model-compare on them (exit 0; model tables as in views-5),,,,,,,release-1.3.rst
+release-1.3-2,2026-12-25,dacaca2,28,signoff run --release of puw_engine_rev3 on the build of rev3-2 with the constraints of dacaca2 (SIGNOFF PASS: 30 passed; record 17 of 17),14.1,0.0,4.4,0,0,10283,release-1.3.rst

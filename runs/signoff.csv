@@ -49,8 +49,8 @@ puw_engine_rev3,bench_latency_cycles,54
 puw_engine_rev3,cell_area_um2,10282.8
 puw_engine_rev3,core_area_um2,26365.8
 puw_engine_rev3,die_area_um2,28112
-puw_engine_rev3,excepted_endpoints,3717
-puw_engine_rev3,exceptions,13
+puw_engine_rev3,excepted_endpoints,35582
+puw_engine_rev3,exceptions,16
 puw_engine_rev3,hold_slack_ns,0.004392
 puw_engine_rev3,max_delays_ns,10.998
 puw_engine_rev3,period_ns,0.998

@@ -6,7 +6,7 @@ Bhiwandi-PUW is a neural pileup-weighting engine for a Level-1 trigger correlato
 
 *Release 1.1 (run clean-7): the eight charged banks in two rows and the queue at the west edge, the weight memory in the east, the frontend (orange) in the west half, the network (blue) around the weight memory, the register file (green) south and west of it. Drawn from the final database by `scripts/unit_picture.py`; the routed picture of each release is in its run record.*
 
-**Status.** SIGNOFF PASS for both levels in run clean-7, `make signoff` of commit 08fd879 (release 1.0's stages built from 1a6a460, whose stage inputs are the same) in a build folder started empty on this 15-core machine (12 threads): release 1.0 (`puw_engine`, 28 passed) and release 1.1 (`puw_engine_eco1`, 29 passed, frozen included), with the views and our own checks passing for both. Release 1.1 is made: `signoff run signoff/puw_engine_eco1.toml --release` on that build ended SIGNOFF PASS, 30 passed (`runs/release-1.1.rst`). Release 1.0 stays as made (`runs/release-1.0.rst`). Both were rebuilt from an empty build folder on a new 15-core machine in run rebuild-1 (`make eco1` of commit 7167918), whose final databases give the skew and power-ratio figures of run clean-7 again (`runs/release-1.1-survey.rst`); sign-off was not run again on that build. Release 1.2 (`puw_engine_rev2`), a new layout of release 1.1's function with a designed clock tree, is signed off: in run clean-8 (a build folder started empty with `make eco1` and `make rev2-grt`, then `make signoff` of commit e529403, whose stage inputs are those of commit 121fa4b) releases 1.0 and 1.1 passed again with their figures of run clean-7, and release 1.2's whole run, which the kernel had stopped for want of memory inside `make signoff`, was made again alone on the same build: SIGNOFF PASS, 29 passed, frozen against release 1.1 included; our checks passed on it once a model of the ICGx2 clock gate was added (`runs/release-1.2.rst`). Release 1.2 is made: `signoff run signoff/puw_engine_rev2.toml --release` on that build ended SIGNOFF PASS, 30 passed, and it is a drop-in replacement for release 1.1 in the same outline and pins, with the longer clock insertion that the integration notes give. Release 1.3 (`puw_engine_rev3`) is laid out by `make rev3` from the flow inputs of commit facb8fd: run rev3-1's stages (flow inputs of commit a7ab0cd, unchanged since) and the repeater stage that commit facb8fd adds, which cuts net11370 at its route's branch to its far loads and routes the whole design again (run rev3-repeat-9). Its whole run with `--record` on that build (run rev3-2) failed only on the pending row of the slew that the stage mends, which has nothing left to judge; with the row taken out, the release run `signoff run signoff/puw_engine_rev3.toml --release` on the same build ended SIGNOFF PASS, 30 passed, frozen against release 1.2 included, so release 1.3 is made and replaces release 1.2 in the same outline and pins (`runs/release-1.3.rst`). Release 1.3's figures in this README come from that build (runs rev3-2 and scan-en-2); its documents stand at commit a206967.
+**Status.** SIGNOFF PASS for both levels in run clean-7, `make signoff` of commit 08fd879 (release 1.0's stages built from 1a6a460, whose stage inputs are the same) in a build folder started empty on this 15-core machine (12 threads): release 1.0 (`puw_engine`, 28 passed) and release 1.1 (`puw_engine_eco1`, 29 passed, frozen included), with the views and our own checks passing for both. Release 1.1 is made: `signoff run signoff/puw_engine_eco1.toml --release` on that build ended SIGNOFF PASS, 30 passed (`runs/release-1.1.rst`). Release 1.0 stays as made (`runs/release-1.0.rst`). Both were rebuilt from an empty build folder on a new 15-core machine in run rebuild-1 (`make eco1` of commit 7167918), whose final databases give the skew and power-ratio figures of run clean-7 again (`runs/release-1.1-survey.rst`); sign-off was not run again on that build. Release 1.2 (`puw_engine_rev2`), a new layout of release 1.1's function with a designed clock tree, is signed off: in run clean-8 (a build folder started empty with `make eco1` and `make rev2-grt`, then `make signoff` of commit e529403, whose stage inputs are those of commit 121fa4b) releases 1.0 and 1.1 passed again with their figures of run clean-7, and release 1.2's whole run, which the kernel had stopped for want of memory inside `make signoff`, was made again alone on the same build: SIGNOFF PASS, 29 passed, frozen against release 1.1 included; our checks passed on it once a model of the ICGx2 clock gate was added (`runs/release-1.2.rst`). Release 1.2 is made: `signoff run signoff/puw_engine_rev2.toml --release` on that build ended SIGNOFF PASS, 30 passed, and it is a drop-in replacement for release 1.1 in the same outline and pins, with the longer clock insertion that the integration notes give. Release 1.3 (`puw_engine_rev3`) is laid out by `make rev3` from the flow inputs of commit facb8fd: run rev3-1's stages (flow inputs of commit a7ab0cd, unchanged since) and the repeater stage that commit facb8fd adds, which cuts net11370 at its route's branch to its far loads and routes the whole design again (run rev3-repeat-9). Its whole run with `--record` on that build (run rev3-2) failed only on the pending row of the slew that the stage mends, which has nothing left to judge; with the row taken out, the release run `signoff run signoff/puw_engine_rev3.toml --release` on the same build ended SIGNOFF PASS, 30 passed, frozen against release 1.2 included, so release 1.3 is made and replaces release 1.2 in the same outline and pins (`runs/release-1.3.rst`). Its scan-shift constraints now also check `scan_en`'s hold at the `reg_clk` flip-flops (commit dacaca2; the layout does not read them): on the same build the whole run with `--record` (run rev3-3) ended SIGNOFF PASS, 29 passed, and the release run SIGNOFF PASS, 30 passed. Release 1.3's figures in this README come from that build (runs rev3-2, rev3-3 and scan-en-4).
 
 ## Targets and results
 
@@ -78,7 +78,7 @@ Release 1.3 is the level `puw_engine_rev3`: release 1.1's function with three me
 
 - **Phi window.** Releases 1.0 to 1.2 form a neutral's phi window from its offset folded into 0 to 1439 with no wrap, so a neutral within a cone radius below `PHI_ORIGIN` gets no neighbours from across it, and with `PHI_SHIFT` 7 (16 bins of 128 LSB, longer than the ring) neither does a neutral at the far end of the grid. Release 1.3 queues a neutral's offset of 1280 or more as offset - 1440, so its window holds phi bin 0, and refuses a `BIN_SHIFT` write with `PHI_SHIFT` 7 as the cone rule refuses a cut (`ERR_CONE`). The plan's Window section gives the rule and why 1280 serves every accepted shift; the model's self-test sweeps every neutral phi at `PHI_SHIFT` 1 to 6.
 - **Both resets meeting an access.** The register file's request synchronizer samples through a core reset, so in releases 1.0 to 1.2 a request that a register reset has withdrawn can still be executed when the core reset ends in the first two core cycles after the register reset takes effect (a `COMMIT` refused with `ERR_UNSTAGED`). Release 1.3 acts on the synchronized request and flush only from the third core cycle after a core reset.
-- **scan_en in scan shift.** Every mode held `scan_en` by case analysis, so nothing judged its 4 ns budget. Release 1.3's scan shift mode leaves it free: it is timed against `clk` with its budget, and its paths to the `reg_clk` chain are bounded by one shift period.
+- **scan_en in scan shift.** Every mode held `scan_en` by case analysis, so nothing judged its 4 ns budget. Release 1.3's scan shift mode leaves it free and references it to both clocks with its budget, so its setup and hold at each clock's flip-flops are timed against that clock's edge; its paths from one reference to the other clock's flip-flops are bounded by one shift period.
 
 The changes are patches in `rev3/`, applied after `eco/` by `make rev3-sources` to copies of `rtl/`, `tb/`, `constraints/` and `design.json`. Release 1.3's bench reads `tests/cases/rev3`, whose `edges` run holds the window cases, and its `access_reset` run adds trials in which both resets meet a `COMMIT`, a `FETCH`, a `CONE` write and a read (Bhiwandi-PUW verification, section Release 1.3). The older releases' behaviour is in the integration notes' errata.
 
@@ -92,11 +92,11 @@ Release 1.3's first whole run (run rev3-1) ended SIGNOFF OPEN: net11370, from on
 
 ## What is closed
 
-- **Release 1.3's function and constraints:** the phi window follows the ring at `PHI_ORIGIN` and `PHI_SHIFT` 7 is refused; a request withdrawn while both resets meet is not executed; `scan_en` is timed in scan shift (2,704 ps of setup at SS, 10.3 ps of hold at FF on the released database, run scan-en-2). Release 1.3's bench passes on its RTL and fails on release 1.2's (runs rev3-bench-1, rev3-probe-1); with the repeater stage its layout is signed off (runs rev3-2 and the release run, `runs/release-1.3.rst`).
+- **Release 1.3's function and constraints:** the phi window follows the ring at `PHI_ORIGIN` and `PHI_SHIFT` 7 is refused; a request withdrawn while both resets meet is not executed; `scan_en` is timed in scan shift against both clocks (2,681.8 ps of setup at SS; 10.3 ps of hold at FF at the `clk` flip-flops and 830.1 ps at the `reg_clk` flip-flops, on the released database, run scan-en-4). Release 1.3's bench passes on its RTL and fails on release 1.2's (runs rev3-bench-1, rev3-probe-1); with the repeater stage its layout is signed off (runs rev3-2 and the release run, `runs/release-1.3.rst`).
 - **Interface:** twelve points that a reader had to guess are now stated.
 - **Release 1.2 signed off:** skew 47.8 ps at SS within the plan's 50 ps, hold buffers 2,947 to 1,181, virus power 118.95 mW and cell area 10,274 um2 under release 1.1's, clock slew 42.3 ps with no leaf split (run clean-8, `runs/release-1.2.rst`).
 - **Leakage recovery keeps slew:** the LVT swaps after the ECO no longer take a pin over 280 ps (sign-off's electrical check passes, 19 of 19).
-- **Model comparison:** the tables of the integration notes come from release 1.3's views (run views-5).
+- **Model comparison:** the tables of the integration notes come from release 1.3's views (run views-6).
 - **Release 1.1:** the core-reset fix as a functional ECO, signed off with its frozen table and goals (`runs/eco1.rst`, `runs/release-1.1.rst`).
 - **Core reset with a register access in flight:** the sweep runs fail on release 1.0's RTL and pass on the patched one (`runs/eco1-bench.rst`); the outcome is specified in the interface, section Resets; release 1.0's behaviour is an erratum in the integration notes.
 - **Release 1.1 measured for the layout revision:** hold buffers by cause, clock network, leaves, arrivals and power by group, with the revision's targets set from them (runs rebuild-1 and survey-1, `runs/release-1.1-survey.rst`).
