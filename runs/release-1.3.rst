@@ -58,7 +58,8 @@ on the released database with the constraints as released (run scan-en-3)
 and with the new ones (run scan-en-4), ``make rev3-sources``, then the whole
 run with ``--record`` (run rev3-3), release 1.3's views again beside it (run
 views-6, ``make views`` and ``make model-compare``), the release run on the
-same build, and a CI replica.
+same build, and a CI replica of commit 0c83fb9 (run ci-14, ``make test`` on
+a clean clone with an empty HOME, 1,435 s).
 
 Stage times of run rev3-1 (seconds): synthesis 425, floorplan 216, placement 582,
 legalization 417, tree 1,636 (the third start), global route 857, detailed

@@ -112,3 +112,4 @@ scan-en-4,2026-12-25,dacaca2,28,make survey-scan-en with scan_en referenced to b
 rev3-3,2026-12-25,dacaca2,28,signoff --record of puw_engine_rev3 on the build of rev3-2 with scan_en referenced to both clocks in scan shift (SIGNOFF PASS: 29 passed; 16 exceptions; 35582 excepted endpoints),14.1,0.0,4.4,0,0,10283,release-1.3.rst
 views-6,2026-12-25,dacaca2,28,views of release 1.3 on run rev3-2's database with the constraints of dacaca2 and make model-compare on them (exit 0; model tables as in views-5),,,,,,,release-1.3.rst
 release-1.3-2,2026-12-25,dacaca2,28,signoff run --release of puw_engine_rev3 on the build of rev3-2 with the constraints of dacaca2 (SIGNOFF PASS: 30 passed; record 17 of 17),14.1,0.0,4.4,0,0,10283,release-1.3.rst
+ci-14,2026-12-25,0c83fb9,28,CI replica: make test on a clean clone with an empty HOME passes in 1435 s,,,,,,,release-1.3.rst
