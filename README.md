@@ -6,15 +6,15 @@ Bhiwandi-PUW is a neural pileup-weighting engine for a Level-1 trigger correlato
 
 *Release 1.1 (run clean-7): the eight charged banks in two rows and the queue at the west edge, the weight memory in the east, the frontend (orange) in the west half, the network (blue) around the weight memory, the register file (green) south and west of it. Drawn from the final database by `scripts/unit_picture.py`; the routed picture of each release is in its run record.*
 
-**Status.** SIGNOFF PASS for both levels in run clean-7, `make signoff` of commit 08fd879 (release 1.0's stages built from 1a6a460, whose stage inputs are the same) in a build folder started empty on this 15-core machine (12 threads): release 1.0 (`puw_engine`, 28 passed) and release 1.1 (`puw_engine_eco1`, 29 passed, frozen included), with the views and our own checks passing for both. Release 1.1 is made: `signoff run signoff/puw_engine_eco1.toml --release` on that build ended SIGNOFF PASS, 30 passed (`runs/release-1.1.rst`). Release 1.0 stays as made (`runs/release-1.0.rst`). Both were rebuilt from an empty build folder on a new 15-core machine in run rebuild-1 (`make eco1` of commit 7167918), whose final databases give the skew and power-ratio figures of run clean-7 again (`runs/release-1.1-survey.rst`); sign-off was not run again on that build. Release 1.2 (`puw_engine_rev2`), a new layout of release 1.1's function with a designed clock tree, is signed off: in run clean-8 (a build folder started empty with `make eco1` and `make rev2-grt`, then `make signoff` of commit e529403, whose stage inputs are those of commit 121fa4b) releases 1.0 and 1.1 passed again with their figures of run clean-7, and release 1.2's whole run, which the kernel had stopped for want of memory inside `make signoff`, was made again alone on the same build: SIGNOFF PASS, 29 passed, frozen against release 1.1 included; our checks passed on it once a model of the ICGx2 clock gate was added (`runs/release-1.2.rst`). Release 1.2 is made: `signoff run signoff/puw_engine_rev2.toml --release` on that build ended SIGNOFF PASS, 30 passed, and it is a drop-in replacement for release 1.1 in the same outline and pins, with the longer clock insertion that the integration notes give. Release 1.3 (`puw_engine_rev3`) is laid out by `make rev3` from the flow inputs of commit facb8fd: run rev3-1's stages (flow inputs of commit a7ab0cd, unchanged since) and the repeater stage that commit facb8fd adds, which cuts net11370 at its route's branch to its far loads and routes the whole design again (run rev3-repeat-9). Its whole run with `--record` on that build (run rev3-2) failed only on the pending row of the slew that the stage mends, which has nothing left to judge; with the row taken out, the release run `signoff run signoff/puw_engine_rev3.toml --release` on the same build ended SIGNOFF PASS, 30 passed, frozen against release 1.2 included, so release 1.3 is made and replaces release 1.2 in the same outline and pins (`runs/release-1.3.rst`). Its scan-shift constraints now also check `scan_en`'s hold at the `reg_clk` flip-flops (commit dacaca2; the layout does not read them): on the same build the whole run with `--record` (run rev3-3) ended SIGNOFF PASS, 29 passed, and the release run SIGNOFF PASS, 30 passed. Release 1.3's figures in this README come from that build (runs rev3-2, rev3-3 and scan-en-4).
+**Status.** SIGNOFF PASS for both levels in run clean-7, `make signoff` of commit 08fd879 (release 1.0's stages built from 1a6a460, whose stage inputs are the same) in a build folder started empty on this 15-core machine (12 threads): release 1.0 (`puw_engine`, 28 passed) and release 1.1 (`puw_engine_eco1`, 29 passed, frozen included), with the views and our own checks passing for both. Release 1.1 is made: `signoff run signoff/puw_engine_eco1.toml --release` on that build ended SIGNOFF PASS, 30 passed (`runs/release-1.1.rst`). Release 1.0 stays as made (`runs/release-1.0.rst`). Both were rebuilt from an empty build folder on a new 15-core machine in run rebuild-1 (`make eco1` of commit 7167918), whose final databases give the skew and power-ratio figures of run clean-7 again (`runs/release-1.1-survey.rst`); sign-off was not run again on that build. Release 1.2 (`puw_engine_rev2`), a new layout of release 1.1's function with a designed clock tree, is signed off: in run clean-8 (a build folder started empty with `make eco1` and `make rev2-grt`, then `make signoff` of commit e529403, whose stage inputs are those of commit 121fa4b) releases 1.0 and 1.1 passed again with their figures of run clean-7, and release 1.2's whole run, which the kernel had stopped for want of memory inside `make signoff`, was made again alone on the same build: SIGNOFF PASS, 29 passed, frozen against release 1.1 included; our checks passed on it once a model of the ICGx2 clock gate was added (`runs/release-1.2.rst`). Release 1.2 is made: `signoff run signoff/puw_engine_rev2.toml --release` on that build ended SIGNOFF PASS, 30 passed, and it is a drop-in replacement for release 1.1 in the same outline and pins, with the longer clock insertion that the integration notes give. Release 1.3 (`puw_engine_rev3`) is laid out by `make rev3` from the flow inputs of commit facb8fd: run rev3-1's stages (flow inputs of commit a7ab0cd, unchanged since) and the repeater stage that commit facb8fd adds, which cuts net11370 at its route's branch to its far loads and routes the whole design again (run rev3-repeat-9). Its whole run with `--record` on that build (run rev3-2) failed only on the pending row of the slew that the stage mends, which has nothing left to judge; with the row taken out, the release run `signoff run signoff/puw_engine_rev3.toml --release` on the same build ended SIGNOFF PASS, 30 passed, frozen against release 1.2 included, so release 1.3 is made and replaces release 1.2 in the same outline and pins (`runs/release-1.3.rst`). Its scan-shift constraints now also check `scan_en`'s hold at the `reg_clk` flip-flops (commit dacaca2; the layout does not read them): on the same build the whole run with `--record` (run rev3-3) ended SIGNOFF PASS, 29 passed, and the release run SIGNOFF PASS, 30 passed. Release 1.3's figures in this README come from that build (runs rev3-2, rev3-3 and scan-en-4), with the constraints and documents of commit 0c83fb9.
 
 ## Targets and results
 
 Figures name the run that made them. Runs are recorded in `runs/` (table `runs/runs.csv`). Run clean-7 is `make signoff` in this repository's build folder started empty on a 15-core machine: release 1.0's stages from commit 1a6a460, whose stage inputs are those of release 1.0, and the ECO level from commit 08fd879. Run clean-8 is the same for all three levels, begun with `make eco1` and `make rev2-grt` and finished by `make signoff` of commit e529403 (`runs/release-1.2.rst`). Run rev3-1 is release 1.2's and release 1.3's flows from a build folder started empty (`make rev2`, then `make rev3`, one detailed route at a time), with release 1.3's whole sign-off run on that build; run rev3-2 is `make rev3` of commit facb8fd on that build, which ran the repeater stage and the finish, with release 1.3's whole run and release run (`runs/release-1.3.rst`). Timing and power figures rest on the SRAMs' typical-only views and are estimates.
 
-| target | limit | release 1.0 (clean-7) | release 1.1, `puw_engine_eco1` (clean-7) | release 1.2, `puw_engine_rev2` (clean-8) | release 1.3, `puw_engine_rev3` (rev3-2) |
+| target | limit | release 1.0 (clean-7) | release 1.1, `puw_engine_eco1` (clean-7) | release 1.2, `puw_engine_rev2` (clean-8) | release 1.3, `puw_engine_rev3` (rev3-2, rev3-3) |
 |---|---|---|---|---|---|
-| whole sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed; release run 30 passed | SIGNOFF PASS, 29 passed, frozen against release 1.1 included (run clean-8, made again alone); release run 30 passed | SIGNOFF PASS in the release run, 30 passed, frozen against release 1.2 included; the recorded run rev3-2 failed only on the pending slew row, which had nothing left to judge and was taken out |
+| whole sign-off, every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed; release run 30 passed | SIGNOFF PASS, 29 passed, frozen against release 1.1 included (run clean-8, made again alone); release run 30 passed | SIGNOFF PASS, 29 passed (run rev3-3, with `scan_en`'s hold at the `reg_clk` flip-flops checked); release run 30 passed, frozen against release 1.2 included; the recorded run rev3-2 had failed only on the pending slew row, which had nothing left to judge and was taken out |
 | routed timing, every mode and corner | >= 0 | setup +5.9 ps at SS, hold +3.1 ps at FF | setup +5.7 ps at SS, hold +3.8 ps at FF | setup +12.4 ps at SS, hold +5.8 ps at FF | setup +14.1 ps at SS, hold +4.4 ps at FF |
 | static IR drop at virus power, worst bump offset | <= 2.4% per rail | VDD 2.30% (16.1 mV) | VDD 2.30% (16.1 mV), VSS 1.19% | VDD 2.31% (16.2 mV), VSS 1.22% (8.5 mV, our map) at sign-off's bump offset, which the new sweep found to be release 1.2's worst (our study there: VDD 2.37%, VSS 1.33%) | VDD 2.30% (16.1 mV), VSS 1.28% (8.9 mV, our map) at sign-off's bump offset; no sweep |
 | clock slew at TT | <= 60 ps | 45.7 ps | 45.7 ps | 42.3 ps, with no leaf split | 41.7 ps, with no leaf split |
@@ -35,7 +35,7 @@ Figures name the run that made them. Runs are recorded in `runs/` (table `runs/r
 | four-state reset check | no unknown control output | pass | pass on the patched RTL | pass on the patched RTL | pass on the patched RTL |
 | outline | 3:2, 52% starting utilization | 205.362 x 136.890 um, 55.3% after routing | same outline, 55.4% after the ECO | same outline, 54.8% after routing | same outline, 54.8% after routing |
 | flow from an empty build folder | under 4.5 h | 2 h 01 min to the final database on 12 threads | ECO 2,556 s more (patch, route, timing, finish) after a 205 s resynthesis | 86 min to the final database on 12 threads (its own synthesis; stages of run clean-8) | not run as one: run rev3-1's stages took 2 h 42 min on 12 threads with the finish, and the repeater stage that commit facb8fd adds takes 4,263 s more (run rev3-repeat-9, detailed route of the whole design 3,655 s) |
-| CI (`make test` on a clean clone, empty HOME) | about 20 minutes | pass in 849 s (CI replica of commit db4aeec, which adds release 1.2's lock and design checks) | pass in 849 s (CI replica of commit db4aeec) | pass in 748 s (CI replica of commit 6901b00) | pass in 1,419 s (CI replica of commit a206967, whose `make rev3` runs the repeater stage; run ci-13; 1,561 s on commit facb8fd, run ci-12) |
+| CI (`make test` on a clean clone, empty HOME) | about 20 minutes | pass in 849 s (CI replica of commit db4aeec, which adds release 1.2's lock and design checks) | pass in 849 s (CI replica of commit db4aeec) | pass in 748 s (CI replica of commit 6901b00) | pass in 1,435 s (CI replica of commit 0c83fb9, run ci-14; 1,561 s on commit facb8fd, whose `make rev3` runs the repeater stage, run ci-12) |
 
 ## Release 1.1
 
