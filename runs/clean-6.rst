@@ -66,7 +66,7 @@ violations, the same counts as run clean-3 on the same flow and thread
 count. Every stage took 2.1 to 2.7 times as long as in clean-3 on this
 machine (15 cores at 2.0 GHz); the CI replica of commit 4c7f9ac ran beside
 the first three stages (1,696 s). The stages up to the routed database took
-11,782 s (3 h 16 min), against the issue's goal of 4.5 hours for the whole
+11,782 s (3 h 16 min), against the goal of 4.5 hours for the whole
 ``make signoff``; with the leaves stage the flow had passed 4 h 37 min
 before the swaps, so this machine misses that goal by itself.
 

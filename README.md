@@ -6,11 +6,11 @@ Bhiwandi-PUW is a neural pileup-weighting engine for a Level-1 trigger correlato
 
 *Release 1.1 (run clean-7): the eight charged banks in two rows and the queue at the west edge, the weight memory in the east, the frontend (orange) in the west half, the network (blue) around the weight memory, the register file (green) south and west of it. Drawn from the final database by `scripts/unit_picture.py`; the routed picture of each release is in its run record.*
 
-**Status.** SIGNOFF PASS for both levels in run clean-7, `make signoff` of commit 08fd879 (release 1.0's stages built from 1a6a460, whose stage inputs are the same) in a build folder started empty on this 15-core machine (12 threads): release 1.0 (`puw_engine`, 28 passed) and release 1.1 (`puw_engine_eco1`, 29 passed, frozen included), with the views and our own checks passing for both. Release 1.1 is made: `signoff run signoff/puw_engine_eco1.toml --release` on that build ended SIGNOFF PASS, 30 passed (`runs/release-1.1.rst`). Release 1.0 stays as made (`runs/release-1.0.rst`). Both were rebuilt from an empty build folder on a new 15-core machine in run rebuild-1 (`make eco1` of commit 7167918), whose final databases give the skew and power-ratio figures of run clean-7 again (`runs/release-1.1-survey.rst`); sign-off was not run again on that build. Release 1.2 (`puw_engine_rev2`), a new layout of release 1.1's function with a designed clock tree, is signed off: in run clean-8 (a build folder started empty with `make eco1` and `make rev2-grt`, then `make signoff` of commit e529403, whose stage inputs are those of commit 121fa4b) releases 1.0 and 1.1 passed again with their figures of run clean-7, and release 1.2's whole run, which the kernel had stopped for want of memory inside `make signoff`, was made again alone on the same build: SIGNOFF PASS, 29 passed, frozen against release 1.1 included; our checks passed on it once a model of the ICGx2 clock gate was added (`runs/release-1.2.rst`). Release 1.2 is made: `signoff run signoff/puw_engine_rev2.toml --release` on that build ended SIGNOFF PASS, 30 passed, and it is a drop-in replacement for release 1.1 in the same outline and pins, with the longer clock insertion that the integration notes give. Release 1.3 (`puw_engine_rev3`) is laid out by `make rev3` from the flow inputs of commit facb8fd: run rev3-1's stages (flow inputs of commit a7ab0cd, unchanged since) and the repeater stage that commit facb8fd adds, which cuts net11370 at its route's branch to its far loads and routes the whole design again (run rev3-repeat-9). Its whole run with `--record` on that build (run rev3-2) failed only on the pending row of the slew that the stage mends, which has nothing left to judge; with the row taken out, the release run `signoff run signoff/puw_engine_rev3.toml --release` on the same build ended SIGNOFF PASS, 30 passed, frozen against release 1.2 included, so release 1.3 is made and replaces release 1.2 in the same outline and pins (`runs/release-1.3.rst`). Its scan-shift constraints now also check `scan_en`'s hold at the `reg_clk` flip-flops (commit dacaca2; the layout does not read them): on the same build the whole run with `--record` (run rev3-3) ended SIGNOFF PASS, 29 passed, and the release run SIGNOFF PASS, 30 passed. Release 1.3's figures in this README come from that build (runs rev3-2, rev3-3 and scan-en-4), with the constraints and documents of commit 0c83fb9.
+**Status.** Not signed off as the statement of work defines it. That asks for one `make signoff` of one commit, from a clean checkout in an empty build folder, that ends SIGNOFF PASS at all four levels with our own checks passing, and none has. Run clean-9, `make signoff` of commit 68faea5 (`runs/clean-9.rst`), finished release 1.0 and took releases 1.2 and 1.3 through global route, and was stopped after 5 h 04 min in the ECO level's routing stage, with about 7 hours of stages and whole runs left: on this 15-core machine it comes to about 12 hours, and a run here lasts at most eight (`signoff/pending`, row `clean_signoff_run`). Each level has passed sign-off on a build made in parts. Releases 1.0 (`puw_engine`, 28 passed) and 1.1 (`puw_engine_eco1`, 29 passed, frozen included) passed in run clean-7, `make signoff` of commit 08fd879 in an empty build folder whose release 1.0 stages were built from commit 1a6a460, with the views and our checks, and again in run clean-8. Release 1.2 (`puw_engine_rev2`) passed on the build of run clean-8 (29 passed, frozen against release 1.1 included), its whole run made again alone after the kernel had stopped it inside `make signoff` for want of memory. Release 1.3 (`puw_engine_rev3`) passed on the build of run rev3-1, whose repeater stage and finish were run later by `make rev3` of commit facb8fd (run rev3-repeat-9): 29 passed with the constraints of commit 0c83fb9 (run rev3-3). The release runs (`signoff run ... --release`) of releases 1.1, 1.2 and 1.3 ended SIGNOFF PASS, 30 passed, on those builds (`runs/release-1.1.rst`, `runs/release-1.2.rst`, `runs/release-1.3.rst`), and release 1.0 stays as made (`runs/release-1.0.rst`). Release 1.3 is the current release, a drop-in replacement for release 1.2 in the same outline and pins; its figures in this README come from that build (runs rev3-2, rev3-3 and scan-en-4).
 
 ## Targets and results
 
-Figures name the run that made them. Runs are recorded in `runs/` (table `runs/runs.csv`). Run clean-7 is `make signoff` in this repository's build folder started empty on a 15-core machine: release 1.0's stages from commit 1a6a460, whose stage inputs are those of release 1.0, and the ECO level from commit 08fd879. Run clean-8 is the same for all three levels, begun with `make eco1` and `make rev2-grt` and finished by `make signoff` of commit e529403 (`runs/release-1.2.rst`). Run rev3-1 is release 1.2's and release 1.3's flows from a build folder started empty (`make rev2`, then `make rev3`, one detailed route at a time), with release 1.3's whole sign-off run on that build; run rev3-2 is `make rev3` of commit facb8fd on that build, which ran the repeater stage and the finish, with release 1.3's whole run and release run (`runs/release-1.3.rst`). Timing and power figures rest on the SRAMs' typical-only views and are estimates.
+Figures name the run that made them. Runs are recorded in `runs/` (table `runs/runs.csv`). Run clean-7 is `make signoff` in this repository's build folder started empty on a 15-core machine: release 1.0's stages from commit 1a6a460, whose stage inputs are those of release 1.0, and the ECO level from commit 08fd879. Run clean-8 is the same for all three levels, begun with `make eco1` and `make rev2-grt` and finished by `make signoff` of commit e529403 (`runs/release-1.2.rst`). Run clean-9 is `make signoff` of the four levels, commit 68faea5, in an empty build folder, stopped before its end (`runs/clean-9.rst`). Run rev3-1 is release 1.2's and release 1.3's flows from a build folder started empty (`make rev2`, then `make rev3`, one detailed route at a time), with release 1.3's whole sign-off run on that build; run rev3-2 is `make rev3` of commit facb8fd on that build, which ran the repeater stage and the finish, with release 1.3's whole run and release run (`runs/release-1.3.rst`). Timing and power figures rest on the SRAMs' typical-only views and are estimates.
 
 | target | limit | release 1.0 (clean-7) | release 1.1, `puw_engine_eco1` (clean-7) | release 1.2, `puw_engine_rev2` (clean-8) | release 1.3, `puw_engine_rev3` (rev3-2, rev3-3) |
 |---|---|---|---|---|---|
@@ -34,7 +34,7 @@ Figures name the run that made them. Runs are recorded in `runs/` (table `runs/r
 | scan shift through every chain | 16 chains, none changing clock | SCAN PASS, 16 chains | SCAN PASS, 16 chains, the longest 536 flops | SCAN PASS, 16 chains, the longest 529 flops | SCAN PASS, 16 chains, the longest 529 flops |
 | four-state reset check | no unknown control output | pass | pass on the patched RTL | pass on the patched RTL | pass on the patched RTL |
 | outline | 3:2, 52% starting utilization | 205.362 x 136.890 um, 55.3% after routing | same outline, 55.4% after the ECO | same outline, 54.8% after routing | same outline, 54.8% after routing |
-| flow from an empty build folder | under 4.5 h | 2 h 01 min to the final database on 12 threads | ECO 2,556 s more (patch, route, timing, finish) after a 205 s resynthesis | 86 min to the final database on 12 threads (its own synthesis; stages of run clean-8) | not run as one: run rev3-1's stages took 2 h 42 min on 12 threads with the finish, and the repeater stage that commit facb8fd adds takes 4,263 s more (run rev3-repeat-9, detailed route of the whole design 3,655 s) |
+| flow from an empty build folder | under 4.5 h | 2 h 01 min to the final database on 12 threads; 4 h 43 min in run clean-9 on 15 cores at 2.0 GHz, with releases 1.2's and 1.3's stages to global route beside it for its first two hours (missed there) | ECO 2,556 s more (patch, route, timing, finish) after a 205 s resynthesis | 86 min to the final database on 12 threads (its own synthesis; stages of run clean-8) | not run as one: run rev3-1's stages took 2 h 42 min on 12 threads with the finish, and the repeater stage that commit facb8fd adds takes 4,263 s more (run rev3-repeat-9, detailed route of the whole design 3,655 s) |
 | CI (`make test` on a clean clone, empty HOME) | about 20 minutes | pass in 849 s (CI replica of commit db4aeec, which adds release 1.2's lock and design checks) | pass in 849 s (CI replica of commit db4aeec) | pass in 748 s (CI replica of commit 6901b00) | pass in 1,435 s (CI replica of commit 0c83fb9, run ci-14; 1,561 s on commit facb8fd, whose `make rev3` runs the repeater stage, run ci-12) |
 
 ## Release 1.1
@@ -65,8 +65,8 @@ Release 1.2 is a new layout of release 1.1's function, the level `puw_engine_rev
 | clock network power, virus at TT (our power groups) | recover | 4.86 mW | 5.46 mW (not recovered) |
 | standard-cell power, virus at TT (our power groups) | | 28.64 mW | 28.08 mW |
 | virus power (sign-off), cell area | at most 119.179 mW and 10,422.1 um2 (locked goals) | 119.18 mW, 10,422.1 um2 | 118.95 mW and 10,274 um2 (goals pass) |
-| release 1.2's flow alone | 2 hours on 15 cores | not applicable | 86 min on 12 threads (synthesis 239 s, floorplan 130, placement 457, legalization 240, tree 956, global route 632, detailed route 1,849, ECO 184, leakage recovery 134, finish 366) |
-| `make signoff`, all three levels from empty | 5 hours on 15 cores | 6 h 32 min for two levels (the issue's own reading of commit 32c991c) | not met as one run: 4 h 49 min to the end of make signoff, whose release 1.2 whole run the kernel stopped for want of memory; made again alone in 21.6 min (see `runs/release-1.2.rst`) |
+| release 1.2's flow alone | 2 hours on 15 cores | not applicable | 86 min on 12 threads (synthesis 239 s, floorplan 130, placement 457, legalization 240, tree 956, global route 632, detailed route 1,849, ECO 184, leakage recovery 134, finish 366); 2 h 43 min by the stage times of run rev3-1's `make rev2` on a slower machine, with release 1.3's stages beside it from its second hour (detailed route 4,528 s; missed there) |
+| `make signoff` from empty | 5 hours on 15 cores | 6 h 32 min for two levels (commit 32c991c) | not met: the four levels' run clean-9 was stopped after 5 h 04 min with release 1.0 finished and releases 1.2 and 1.3 through global route, its stages about 12 hours on this machine (`runs/clean-9.rst`); three levels took 4 h 49 min in run clean-8 on a faster machine, release 1.2's whole run stopped there for want of memory and made again alone |
 
 The power goal is met by the hold buffers saved and by the leakage recovery after the ECO (`flow/rev2_power.tcl`: 18,372 combinational SLVT cells to LVT where they had 60 ps to spare, none where a pin of their net would pass 280 ps of slew), not by the clock network, which spends 0.6 mW more than release 1.1's: its subtrees are padded to equal depth and its macro pins each have a buffer of their own. The skew target is met; the functional hold-buffer bound and the 25 um leaf span are missed in every form of the tree (runs `runs/rev2-tree.rst`, rows in `signoff/pending`).
 
@@ -106,14 +106,14 @@ Release 1.3's first whole run (run rev3-1) ended SIGNOFF OPEN: net11370, from on
 
 - **Release 1.3's skew** is 73.6 ps at SS against the plan's 50 ps, from the east region's trunk pad and one leaf fed round the weight memory (run skew-probe-1; `signoff/pending`, `runs/release-1.3.rst`). Releases 1.0 to 1.2 keep the window, reset and `scan_en` faults that release 1.3 mends (integration notes, errata).
 - **Release 1.3's repeater stage** routes the whole design again (4,263 s on 12 threads), since routed into the design as it stood the repeater's nets kept violations with their neighbours in every form tried; it acts only on the nets it finds before that route, and the route put one other net at 302.4 ps, under Liberty's 320 ps but over the stage's 300 ps aim (run rev3-repeat-9).
-- **Not run in this session:** releases 1.0 and 1.1 were not rebuilt, and `make signoff` of all four levels, in its new form, has not run.
-- **Release 1.2's own targets missed:** functional hold buffers 462 against 277, most of them on input-port paths that the port budgets set; 11 leaf nets over 25 um (widest 28.9 um); the clock network spends 5.46 mW of virus power against release 1.1's 4.86 mW; `make signoff` of all three levels within 5 hours as one run (`signoff/pending`).
+- **No one-run sign-off.** `make signoff` of the four levels from an empty build folder does not end within the eight hours that a run can last on this machine: run clean-9 (commit 68faea5) was stopped after 5 h 04 min with release 1.0 finished, releases 1.2 and 1.3 through global route and the ECO level 13 minutes into its routing stage, and no whole run of it had started (`signoff/pending`, row `clean_signoff_run`; `runs/clean-9.rst`). Its release 1.0 took 4 h 43 min to the final database, over the 4.5-hour goal of the targets table, as run clean-6 found on this kind of machine.
+- **Release 1.2's own targets missed:** functional hold buffers 462 against 277, most of them on input-port paths that the port budgets set; 11 leaf nets over 25 um (widest 28.9 um); the clock network spends 5.46 mW of virus power against release 1.1's 4.86 mW; `make signoff` from an empty build folder within 5 hours (`signoff/pending`).
 - **Release 1.2's clock insertion** is about 75 ps longer than release 1.0's and 1.1's at SS (391 ps mean arrival), which the die's tree must follow (integration notes, Clocks).
 - **Skew target at releases 1.0 and 1.1.** The plan's 50 ps is missed there (73.6 ps at SS on release 1.1) and met by release 1.2; see `signoff/pending`.
 - **Leaf split cost.** The leaves stage of release 1.0 spends 1,642 s here (4,824 s on the slower machine of run clean-6) of incremental routing to split one clock leaf net that the tree builder spread across the weight memory. The cause is in the clock tree stage, and fixing it there would change release 1.0's database.
 - **ECO patch by simulation.** `flow/eco_patch.py` proposes changed registers and twin nets from random signatures; only sign-off's equiv proves the result, and our own signature check has the blind spot that run eco1-1 showed (`runs/eco1.rst`).
 - **Mutant probes.** The draw of seed 2 catches 25 of 30, one short of the bar; its survivors and those of seed 3 are listed in the verification document.
-- **One build.** Run clean-8 began as `make eco1` and `make rev2-grt` on an empty build folder at commit d821199; release 1.2's tree and global route were made again at commit 121fa4b (macro aim 15 ps) while release 1.0 routed, and `make signoff` of commit e529403 then kept every built stage on its stamp. Their stage inputs are those of e529403, but it was not one uninterrupted `make signoff` of one commit, and release 1.2's whole run was made again outside it.
+- **Builds made in parts.** Each level's sign-off stands on a build made in parts. Run clean-8 began as `make eco1` and `make rev2-grt` on an empty build folder at commit d821199; release 1.2's tree and global route were made again at commit 121fa4b (macro aim 15 ps) while release 1.0 routed, and `make signoff` of commit e529403 then kept every built stage on its stamp, and release 1.2's whole run was made again outside it. Release 1.3's database is run rev3-1's stages with the repeater stage and finish of run rev3-repeat-9, run later on the kept build; its whole runs were made on that build alone.
 
 ## Building and testing
 
