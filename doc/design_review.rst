@@ -156,7 +156,7 @@ Before design work, concrete cases were worked through the plan with only the re
      - Release 1.2 waiting for release 1.1's database, and two detailed routers at 37.5 GB each on 48 GB, make the whole rebuild the sum of every stage, over 5 hours.
      - medium
      - Release 1.2 starts from the patched RTL's synthesis beside release 1.0, release 1.1's database is read only by the frozen check, and one detailed route runs at a time.
-     - release 1.2's stages through global route ran beside release 1.0's flow in run clean-8, with one detailed route at a time. Release 1.1's database is also read by ``make rev2-pins``, which generates release 1.2's pin file and is not part of ``make signoff``.
+     - release 1.2's stages through global route ran beside release 1.0's flow in run clean-8, with one detailed route at a time. Release 1.1's database is also read by ``make rev2-pins``, which generates release 1.2's pin file and is not part of ``make signoff``. The rebuild stays over 5 hours: with four levels, run clean-9 had finished only release 1.0 and the stages to global route of releases 1.2 and 1.3 after 5 hours, the routers at 35 to 37 GB (``signoff/pending``).
    * - 30
      - The phi window of releases 1.0 to 1.2 does not follow the ring at ``PHI_ORIGIN``: a neutral within a cone radius below it reads phi bins past the grid's end, and with ``PHI_SHIFT`` 7 the 16 bins span 2048 LSB, so bins 11 and 0 are neighbours on the 1440 LSB ring. In-cone charged candidates are left out and the weights are wrong.
      - high
