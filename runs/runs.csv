@@ -114,3 +114,4 @@ views-6,2026-12-25,dacaca2,28,views of release 1.3 on run rev3-2's database with
 release-1.3-2,2026-12-25,dacaca2,28,signoff run --release of puw_engine_rev3 on the build of rev3-2 with the constraints of dacaca2 (SIGNOFF PASS: 30 passed; record 17 of 17),14.1,0.0,4.4,0,0,10283,release-1.3.rst
 ci-14,2026-12-25,0c83fb9,28,CI replica: make test on a clean clone with an empty HOME passes in 1435 s,,,,,,,release-1.3.rst
 clean-9,2026-12-25,68faea5,28,make signoff of the four levels from an empty build folder on 15 cores at 2.0 GHz; stopped after 5 h 04 min in the ECO level's routing stage (release 1.0 finished in 4 h 43 min with detailed route 7612 s and leaves 4837 s at up to 37.0 GB; releases 1.2 and 1.3 through global route; no whole run started),,,,,,,clean-9.rst
+ci-15,2026-12-25,83eca1b,28,CI replica: make test on a clean clone with an empty HOME passes in 1402 s,,,,,,,clean-9.rst
