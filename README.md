@@ -6,7 +6,7 @@ Bhiwandi-PUW is a neural pileup-weighting engine for a Level-1 trigger correlato
 
 *Release 1.1 (run clean-7): the eight charged banks in two rows and the queue at the west edge, the weight memory in the east, the frontend (orange) in the west half, the network (blue) around the weight memory, the register file (green) south and west of it. Drawn from the final database by `scripts/unit_picture.py`; the routed picture of each release is in its run record.*
 
-**Status.** Not signed off as the statement of work defines it. That asks for one `make signoff` of one commit, from a clean checkout in an empty build folder, that ends SIGNOFF PASS at all four levels with our own checks passing, and none has. Run clean-9, `make signoff` of commit 68faea5 (`runs/clean-9.rst`), finished release 1.0 and took releases 1.2 and 1.3 through global route, and was stopped after 5 h 04 min in the ECO level's routing stage, with about 7 hours of stages and whole runs left: on this 15-core machine it comes to about 12 hours, and a run here lasts at most eight (`signoff/pending`, row `clean_signoff_run`). Each level has passed sign-off on a build made in parts. Releases 1.0 (`puw_engine`, 28 passed) and 1.1 (`puw_engine_eco1`, 29 passed, frozen included) passed in run clean-7, `make signoff` of commit 08fd879 in an empty build folder whose release 1.0 stages were built from commit 1a6a460, with the views and our checks, and again in run clean-8. Release 1.2 (`puw_engine_rev2`) passed on the build of run clean-8 (29 passed, frozen against release 1.1 included), its whole run made again alone after the kernel had stopped it inside `make signoff` for want of memory. Release 1.3 (`puw_engine_rev3`) passed on the build of run rev3-1, whose repeater stage and finish were run later by `make rev3` of commit facb8fd (run rev3-repeat-9): 29 passed with the constraints of commit 0c83fb9 (run rev3-3). The release runs (`signoff run ... --release`) of releases 1.1, 1.2 and 1.3 ended SIGNOFF PASS, 30 passed, on those builds (`runs/release-1.1.rst`, `runs/release-1.2.rst`, `runs/release-1.3.rst`), and release 1.0 stays as made (`runs/release-1.0.rst`). Release 1.3 is the current release, a drop-in replacement for release 1.2 in the same outline and pins; its figures in this README come from that build (runs rev3-2, rev3-3 and scan-en-4).
+**Status.** Not signed off as the statement of work defines it. That asks for one `make signoff` of one commit, from a clean checkout in an empty build folder, that ends SIGNOFF PASS at all four levels with our own checks passing, and none has. Run clean-9, `make signoff` of commit 68faea5 (`runs/clean-9.rst`), finished release 1.0 and took releases 1.2 and 1.3 through global route, and was stopped after 5 h 04 min in the ECO level's routing stage, with about 7 hours of stages and whole runs left: on this 15-core machine it comes to about 12 hours, and a run here lasts at most eight (`signoff/pending`, row `clean_signoff_run`). Each level has passed sign-off on a build made in parts. Releases 1.0 (`puw_engine`, 28 passed) and 1.1 (`puw_engine_eco1`, 29 passed, frozen included) passed in run clean-7, `make signoff` of commit 08fd879 in an empty build folder whose release 1.0 stages were built from commit 1a6a460, with the views and our checks, and again in run clean-8. Release 1.2 (`puw_engine_rev2`) passed on the build of run clean-8 (29 passed, frozen against release 1.1 included), its whole run made again alone after the kernel had stopped it inside `make signoff` for want of memory. Release 1.3 (`puw_engine_rev3`) passed on the build of run rev3-1, whose repeater stage and finish were run later by `make rev3` of commit facb8fd (run rev3-repeat-9): 29 passed with the constraints of commit 0c83fb9 (run rev3-3). The release runs (`signoff run ... --release`) of releases 1.1, 1.2 and 1.3 ended SIGNOFF PASS, 30 passed, on those builds (`runs/release-1.1.rst`, `runs/release-1.2.rst`, `runs/release-1.3.rst`), and release 1.0 stays as made (`runs/release-1.0.rst`). Release 1.3 is the current release, a drop-in replacement for release 1.2 in the same outline and pins; its figures in this README come from that build (runs rev3-2, rev3-3 and scan-en-4), with the constraints and documents of commit 0c83fb9; run clean-9's figures come from commit 68faea5, whose flow inputs are the same.
 
 ## Targets and results
 
